@@ -1,0 +1,291 @@
+steenbok-rdet specification
+===========================
+
+steenbok-rdet finds shipborne radars in the spectrogram of a coastal CBRS receiver's
+channelizer. Each frame is one column of 16 channels. Four identical partitions
+(``rdet_part``, instances ``u_part0`` to ``u_part3``) run matched filters, pulse
+extraction and PRI fitting on four channels each. The top (``rdet_top``) fans frames
+out, fits antenna scan modulation, keeps a confidence for each channel and queues
+incumbent reports for the host. Ports and registers are given in the Interface page.
+The block is built in IHP SG13G2 for ``clk_core`` at 115 MHz (8.696 ns).
+
+All arithmetic below is exact. The reference model in ``model/`` follows this page
+bit for bit and the testbench compares the design with it.
+
+Frame path
+----------
+
+A frame accepted at a rising edge of ``clk_core`` is held in the top's input register
+at the foot of the spine, together with its frame time (cycle 1). At the next edge it
+moves into the fan-out register of each partition with at least one enabled channel,
+placed beside that partition's pins (cycle 2). A partition with no enabled channel keeps
+its fan-out register unchanged, so its pins and its clock stay quiet. At the next edge
+the frame enters the partition's sample history (cycle 3). Every partition receives a
+frame in the same cycle, so descriptors from all four carry the same frame time.
+
+Matched filters
+~~~~~~~~~~~~~~~
+
+Each partition keeps, for each of its four channels, the last 16 samples
+x(0) to x(15), x(15) being the newest. Sample x = I + jQ. Template t has ternary
+coefficients a(j) + j b(j) for tap j (coding in the Interface page). The filter forms
+the correlation with the conjugate template
+
+  Re = sum over j of ( I(j) a(j) + Q(j) b(j) )
+
+  Im = sum over j of ( Q(j) a(j) - I(j) b(j) )
+
+and the statistic ``stat = |Re| + |Im|``, which is at most 8,192 and is kept in 14 bits.
+
+``TEMPLATES`` engines (8, set in ``rdet_pkg``) each evaluate one template. They take
+one channel at a time and 8 taps a cycle, so a channel takes 2 cycles and the four
+channels 8 of the 12 cycles of a frame. A tap selector shared by the engines presents
+the 8 samples of the current channel and half.
+
+Peak selection and pulses
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For each channel and frame, template t fires when ``stat(t) > THRESH[t]``. The peak
+selector keeps the largest statistic among the templates that fire, and the lowest
+template index among equal ones. The first 16 frames that enter a partition after a
+channel's enable is written never fire on that channel.
+
+The pulse extractor keeps one state per channel. A pulse starts at the first frame in
+which the channel fires and ends at the first frame in which it does not. Its descriptor
+is
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:32
+     - Arrival, the frame time of the first frame of the pulse
+   * - 31:20
+     - Width in frames, saturating at 4,095
+   * - 19:4
+     - Peak amplitude, the largest selected statistic of the pulse
+   * - 3:0
+     - Template of the first frame that reached the peak amplitude
+
+At its end a descriptor is written to the next slot of the channel's ring of 128 in the
+descriptor memory (address {channel, slot}), the ring's fill count rises by one up to
+128, the descriptor is queued for the PRI fitter if its 4-entry queue has room, and a
+descriptor event is sent to the top. A descriptor that finds the fitter queue full is
+stored and sent but not correlated, and ``DROP_COUNT.queue`` counts it.
+
+PRI fitter
+~~~~~~~~~~
+
+The fitter takes queued descriptors in order. For a descriptor of channel c with
+arrival T, written when the ring held F older entries, it reads the ring from the
+newest older entry towards the oldest, one read a cycle, for at most F entries. For
+each entry with arrival A it forms the difference D = T - A modulo 2^32 and the bin
+``D >> BIN_SHIFT``. The scan stops at the first entry whose bin is 64 or more, or whose
+difference is smaller than the previous entry's (a wrapped time). Every other entry adds
+one to histogram word {c, bin}, a 32-bit count.
+
+When the scan has updated at least one bin, the fitter sends a PRI event with the bin
+whose count after its update was largest (the earliest in the scan among equal counts)
+and that count, saturated to 65,535. A scan that updates nothing sends no PRI event.
+
+The histogram update is a three-stage pipeline: read the count on the two-port memory's
+port A, register it, then add one and write it on port B. An update of the same bin
+one or two cycles earlier has not reached the memory when the next one reads, so the
+increment stage takes the youngest value in flight for that bin instead of the memory's.
+This sustains one update a cycle with no stall.
+
+When ``PRI_EPOCH`` is not 0 the partition counts dwell ends from the frame times (a
+dwell ends with a frame whose low k bits are all ones) and ends an epoch every
+``PRI_EPOCH`` dwells. Each descriptor carries the parity of the epoch in which it was
+written. Before the first descriptor of channel c written after an epoch end is
+correlated, the fitter clears channel c's 64 bins. Descriptors written before the epoch
+end are correlated into the old counts. Enabling a channel also clears its bins before
+its next descriptor is correlated.
+
+Events
+~~~~~~
+
+Descriptor and PRI events enter an 8-entry event queue in the order they are made. An
+event that finds it full is lost and ``DROP_COUNT.event`` counts it. The partition sends
+an event with ``evt_valid`` for one cycle and only while it holds a credit. It starts
+with 4 credits, spends one per event and gets one back for each cycle of ``evt_credit``.
+The top pushes every event into a 4-entry FIFO for that partition and returns a credit
+when it pops an entry, so no event is ever taken twice or lost at the edge.
+
+Dwells and the dwell record
+---------------------------
+
+A dwell is 2^k frames (``DWELL_K``, k from 12 to 24): dwell n holds the frames whose
+time, shifted right by k, is n. Every event carries the parity of its dwell (bit k of
+the frame time of the frame that ended the pulse). The top keeps two banks of
+per-channel accumulators, one for each parity. A descriptor event raises its channel's
+pulse count (16 bits, saturating) and peak amplitude, and records the template of the
+strongest pulse, the first among equal ones. A qualifying PRI event (Interface page,
+``PRI_WINDOW``) adds one to the channel's PRI hit count (saturating at 15) and records
+its bin.
+
+Dwell n closes when the 64th frame of dwell n+1 is accepted. The 64 frames let the
+events of dwell n's last frames arrive, whatever the fitter's backlog. An event whose
+dwell has already closed is discarded and counted in ``LATE_EVENTS``. At the close, for
+each channel in turn,
+
+#. the dwell word {pulse count, peak amplitude} is written to the dwell record at
+   {channel, n mod 32},
+#. confidence takes the PRI hits times ``pri_step``, then the pending scan detection
+   times ``scan_step``, each added with saturation at 255, and then loses ``leak`` with
+   saturation at 0,
+#. the detected state becomes present when confidence is at or above ``raise``, and
+   absent when it is at or below ``clear``, and otherwise stays,
+#. the channel's report fields (template, PRI bin, scan lag, confidence) take the
+   dwell's values where the dwell had any, and the bank is cleared for dwell n+2.
+
+The close then starts one pass of the scan-modulation fitter. A pass takes about
+17,500 cycles, less than the shortest dwell (49,152 cycles), so each pass ends before
+the next close, which applies its detections.
+
+Scan-modulation fitter
+~~~~~~~~~~~~~~~~~~~~~~
+
+A rotating antenna sweeps the receiver once per revolution, so the dwell amplitudes
+of a scanning radar repeat with the rotation period. For each enabled channel c the
+fitter reads the 32 dwell amplitudes a(0) to a(31) (slot order) and forms
+
+  R(L) = sum over i of a(i) a((i + L) mod 32), for L = 0 to 16
+
+  S = sum over i of a(i)
+
+  C(L) = R(L) - floor(S^2 / 32)
+
+with one 16 x 16 multiplier in two pipeline stages and two reads per product. An empty
+channel or a steady emitter gives R(L) equal to R(0) at every lag and so C(L) = 0, and
+C is used for that reason. Lags above 16 mirror those below, since R(L) = R(32 - L).
+
+Let L1 be the first lag from 1 to 16 with C(L1) at or below 0. The best lag is the lag
+above L1, up to 16, with the largest C (the smallest lag among equal ones). Channel c
+has a scan detection when L1 exists, a best lag exists, C(0) > 0,
+C(0) >= 64 ``SCAN_FLOOR``, C(best) > 0 and 256 C(best) >= ``SCAN_FRAC`` C(0). Searching
+only beyond the first non-positive lag rejects the slow decay that an emitter which
+switched on partway through the record gives at small lags.
+
+Confidence and reports
+----------------------
+
+Each channel has an 8-bit confidence, a detected state and a reported state.
+Reporting is driven by level, so no change of state is lost. A channel whose detected
+and reported states differ is pending. Whenever the report queue has two free words and no
+dwell close is in progress, the top picks one pending channel round-robin (starting
+after the last one picked, and at channel 0 after a reset) and writes its report, two words in two cycles, and the channel's reported state becomes
+the detected state it wrote. A channel whose detected state returns before it is
+reported sends nothing. A report is word 0 (present, channel, template, PRI bin, scan
+lag and confidence) and word 1 (the frame time of the last dwell close). The report
+queue holds 128 reports in a 256 x 32 memory and sends one report per beat.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 14 28
+
+   * - Memory
+     - Macro
+     - Count
+     - Where
+     - Address
+   * - Descriptors
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 4
+     - each partition
+     - {channel, slot}
+   * - PRI histogram
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 4
+     - each partition
+     - {channel, bin}, port A reads, port B writes
+   * - Dwell record
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 1
+     - top
+     - {channel, dwell mod 32}
+   * - Report queue
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 1
+     - top
+     - circular
+
+Each macro sits behind a wrapper that ties its delay inputs high and raises a memory
+enable only in a cycle with an access. Read data goes straight into a register, because
+the macros' clock-to-output is 5.2 to 6.5 ns at the slow corner against the 8.696 ns
+period.
+
+The macros power up with unknown contents. After every core reset and every BIST run
+the top clears all 512 dwell-record words and each partition its 256 histogram words,
+one write a cycle, before ``frm_tready`` rises. Descriptor rings are never read beyond
+their fill count, so they need no clear.
+
+Clocks, resets and modes
+------------------------
+
+The three clocks ``clk_core`` (8.696 ns), ``clk_reg`` (40 ns) and ``tck`` (50 ns) are
+mutually asynchronous. Partitions have one clock and no crossings. The crossings are
+
+- the register bridge, a toggle handshake with data held steady while the toggle crosses,
+  in which each half also watches the other half's synchronized reset, and the register
+  half watches the core's combined reset, which includes a BIST run,
+- the BIST control and status, level signals through two-flop synchronizers, with the
+  status read only after ``done``,
+- the three resets, each through a reset synchronizer in its own domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
+
+   * - Mode
+     - Clocks
+     - Held by case analysis
+   * - ``func``
+     - ``clk_core``, ``clk_reg``, ``tck``
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``shift``
+     - ``tck`` only, on every register through the test clock muxes
+     - ``test_mode`` 1, ``scan_en`` 1
+   * - ``mbist``
+     - ``clk_core``, ``clk_reg``, ``tck``
+     - ``test_mode`` 0, ``scan_en`` 0, the macros' BIST select 1
+
+A BIST run holds the functional logic of both levels in reset. Each level raises its
+macros' BIST select two cycles after that reset starts and drops it two cycles before
+the reset ends, on an abort too, because the macros allow no access in the cycle before
+or after a change of BIST select. The reset lasts at least 24 core cycles even when the
+run is aborted at once, so that the register half of the bridge sees it.
+
+Clock gating
+------------
+
+Each partition's clock passes a root clock gate (``sg13g2_slgcp_1``) in the spine
+beside that partition's clock pin. Its test enable is ``test_mode``, so in test mode it
+passes the clock whatever its enable flop holds. The enable is the output of one flop
+placed beside the gate, with no logic between them, and that flop's input is at most
+two gate levels deep. The enable is on while the partition has an enabled channel and a
+frame is in the fan-out stages, while the partition reports ``busy``, while a
+configuration access to it is in progress, during BIST, and in reset and for 8 cycles
+after. Inside both levels, registers with a common enable share a clock gate made in
+synthesis with ``scan_en`` as its test enable, so that at least 90% of flops sit
+behind a gate.
+
+Test
+----
+
+The JTAG TAP has IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Each level has one BIST
+engine for its two macros. It runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) with a solid and then a checkerboard background, followed by a
+bit-mask pass that writes a pattern under a mask of alternate bits and checks that the
+masked bits kept their values. It covers both ports of the two-port macro, each as
+reader and writer. A mismatch sets the macro's fail bit.
+
+There are 10 scan chains. Chains 0 to 7 run through the two chains of each partition
+(chains 2p and 2p+1 through partition p) and chains 8 and 9 hold the top's registers.
+The TAP's own registers and the first stage of every synchronizer are left out. In
+``shift`` every register runs on ``tck`` through the test clock muxes.
