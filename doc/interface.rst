@@ -126,7 +126,9 @@ The access is carried out in the core domain, so a request is acknowledged only 
 both the register domain and the core domain are out of reset and the access has been
 made. A BIST run counts as a core reset here: a request made during BIST waits until
 the run has ended and the memory clear has started. A register access takes at most 12
-``clk_reg`` cycles when the core is out of reset.
+``clk_reg`` cycles when the core is out of reset, except a read of ``HIST_DATA``,
+``DESC_LO``, ``DESC_HI`` or ``DWELL_DATA``, which also waits for its memory. Such a read
+can wait for a PRI scan and a bin clear in progress, up to 200 core cycles.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -460,14 +462,17 @@ Resets
    * - ``rst_reg_n``
      - 4 ``clk_reg`` cycles (160 ns)
      - The register half of the bridge. ``reg_ack`` stays low. An access in flight may
-       or may not take effect, and is never acknowledged. The core keeps running.
+       or may not take effect, and is never acknowledged. A write in flight can land
+       with its data cleared to 0. The core keeps running.
    * - ``trst_n``
      - 2 ``tck`` cycles (100 ns)
      - The TAP. ``MBIST_CTRL`` returns to 0, which ends a BIST run in progress. The
        core and register domains keep running.
 
 Every reset is asserted asynchronously and released through a synchronizer in its own
-domain. After any of them ends, the first request, frame or TAP cycle may follow at once.
+domain. After ``rst_core_n`` or ``rst_reg_n`` ends, the first frame or request may
+follow at once. After ``trst_n`` ends, the TAP stays in Test-Logic-Reset for 2 more
+``tck`` cycles, so hold ``tms`` high for those cycles, as after any TAP reset.
 
 Where requests meet
 -------------------
