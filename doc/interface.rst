@@ -215,7 +215,8 @@ Top registers
      - RO
      - 8:0
      - 0
-     - Words in the report queue (two per report)
+     - Words of undelivered reports, two per report, the report on ``rpt_tdata``
+       included
    * - ``0x009``
      - ``DWELL_COUNT``
      - RO
@@ -262,7 +263,7 @@ Top registers
      - ``CHAN_INFO[c]``
      - RO
      - as report word 0
-     - 0
+     - c in 27:24, 0 elsewhere
      - Channel c's current values, laid out as report word 0 with bit 31 the
        detected state
 

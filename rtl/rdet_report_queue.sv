@@ -50,6 +50,8 @@ module rdet_report_queue
   logic        want_second;
   logic        first_issued;
   logic        second_issued;
+  logic [8:0]  memory_words;
+  logic        beat_taken;
   logic [7:0]  head;
 
   // Memory
@@ -82,7 +84,7 @@ module rdet_report_queue
 
   assign pick_channel = pending_after != '0 ? first_after : first_any;
   assign pick = pending != '0 && !close_busy && !write_first && !write_second
-                && queue_words <= 9'(QUEUE_WORDS - 2);
+                && memory_words <= 9'(QUEUE_WORDS - 2);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,7 +136,7 @@ module rdet_report_queue
   // Writes take the memory first and the read waits.
   assign memory_write = write_first || write_second;
   assign read_first = !memory_write && !want_second && !second_issued && !rpt_tvalid
-                      && queue_words >= 9'd2;
+                      && memory_words >= 9'd2;
   assign read_second = !memory_write && want_second;
   assign memory_read = read_first || read_second;
 
@@ -156,9 +158,20 @@ module rdet_report_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_words <= '0;
+      memory_words <= '0;
     end else if (memory_write || memory_read) begin
-      queue_words <= memory_write ? queue_words + 9'd1 : queue_words - 9'd1;
+      memory_words <= memory_write ? memory_words + 9'd1 : memory_words - 9'd1;
+    end
+  end
+
+  // Count every undelivered word, the beat on rpt_tdata included
+  assign beat_taken = rpt_tvalid && rpt_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_words <= '0;
+    end else if (memory_write || beat_taken) begin
+      queue_words <= queue_words + 9'(memory_write) - (beat_taken ? 9'd2 : 9'd0);
     end
   end
 

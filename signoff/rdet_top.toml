@@ -1,0 +1,38 @@
+# steenbok-rdet top level
+include = "signoff/rdet_top.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/top/synth.v"
+odb = "build/flow/top/place.odb"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rdet_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdet_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rdet_top_mbist.sdc"]
+
+# Memories and the hardened partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "rdet_part"
+lef = "build/flow/part/views/rdet_part.lef"
+lib = { slow = "build/flow/part/views/rdet_part_slow.lib", typical = "build/flow/part/views/rdet_part_typ.lib", fast = "build/flow/part/views/rdet_part_fast.lib" }
