@@ -431,8 +431,8 @@ def case_early():
 
 
 # Case: pulses that end together on all partitions, and back-to-back events
-SAME_FRAME_TEMPLATES = WORKLOAD_TEMPLATES[:7] + [alternating_taps()]
-SAME_FRAME_THRESHOLDS = WORKLOAD_THRESHOLDS[:1] + [0x3FFF] + WORKLOAD_THRESHOLDS[2:7] + [7 * 40]
+SAME_FRAME_TEMPLATES = WORKLOAD_TEMPLATES[:rm.TEMPLATES - 1] + [alternating_taps()]
+SAME_FRAME_THRESHOLDS = WORKLOAD_THRESHOLDS[:1] + [0x3FFF] + WORKLOAD_THRESHOLDS[2:rm.TEMPLATES - 1] + [7 * 40]
 
 
 def case_same_frame():
@@ -583,8 +583,8 @@ def impulse_trains(frames, interval=40, width=2, amplitude=80, channels=range(rm
 # Case: channels enabled and disabled in mid-traffic
 def case_enable():
     case = Case('enable')
-    templates = [zero_taps()] * 7 + [impulse_taps()]
-    thresholds = [0x3FFF] * 7 + [50]
+    templates = [zero_taps()] * (rm.TEMPLATES - 1) + [impulse_taps()]
+    thresholds = [0x3FFF] * (rm.TEMPLATES - 1) + [50]
     frames = close_frame(1) + 40
     scene = impulse_trains(frames)
     setup(case, templates, thresholds, conf_level=0x0208, enables=(0xF, 0xF, 0xF, 0), scene=scene)

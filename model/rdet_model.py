@@ -4,7 +4,21 @@ MASK32 = 0xFFFFFFFF
 CHANNELS = 16
 PARTITIONS = 4
 PART_CHANNELS = 4
-TEMPLATES = 8
+
+
+def package_templates():
+    """Read TEMPLATES from the RTL package, so the model builds what the RTL builds."""
+    import os
+    import re
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "rdet_pkg.sv")
+    with open(path) as source:
+        match = re.search(r"localparam\s+int\s+TEMPLATES\s*=\s*(\d+)\s*;", source.read())
+    if match is None:
+        raise RuntimeError("TEMPLATES not found in rtl/rdet_pkg.sv")
+    return int(match.group(1))
+
+
+TEMPLATES = package_templates()
 TAPS = 16
 RING_SLOTS = 128
 HIST_BINS = 64

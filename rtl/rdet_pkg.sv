@@ -3,7 +3,7 @@
 package rdet_pkg;
 
   // Sizing
-  localparam int TEMPLATES = 8;
+  localparam int TEMPLATES = 6;
 
   // Partition geometry
   localparam int PART_CHANNELS = 4;

@@ -919,12 +919,12 @@ module rdet_tb;
     run_plan();
     $display("regs: back-to-back requests");
     for (int i = 0; i < back_to_back_rounds; i++) begin
-      host.transfer(1'b1, part_address(i % 4, PART_THRESH + 8'(i % 8)), 32'(100 + i), 1'b1, data, lost);
+      host.transfer(1'b1, part_address(i % 4, PART_THRESH + 8'(i % TEMPLATES)), 32'(100 + i), 1'b1, data, lost);
       host.transfer(1'b0, REG_ID, 32'h0, 1'b1, data, lost);
       if (data !== ID_VALUE)
         fail($sformatf("back-to-back ID read %0d gave %h", i, data));
       host.transfer(1'b1, REG_SCAN_FRAC, 32'(i * 17), 1'b1, data, lost);
-      host.transfer(1'b0, part_address(i % 4, PART_THRESH + 8'(i % 8)), 32'h0, 1'b1, data, lost);
+      host.transfer(1'b0, part_address(i % 4, PART_THRESH + 8'(i % TEMPLATES)), 32'h0, 1'b1, data, lost);
       if (data !== 32'(100 + i))
         fail($sformatf("back-to-back THRESH read %0d gave %h", i, data));
       host.transfer(1'b0, REG_SCAN_FRAC, 32'h0, i != back_to_back_rounds - 1, data, lost);

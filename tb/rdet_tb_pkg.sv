@@ -69,7 +69,7 @@ package rdet_tb_pkg;
 
   // Sizes and limits
   localparam int CHANNELS = 16;
-  localparam int TEMPLATES = 8;
+  localparam int TEMPLATES = rdet_pkg::TEMPLATES;
   localparam int CLEAR_WORDS = 512;
   localparam int FRAME_CYCLES = 12;
   localparam int REG_ACCESS_LIMIT = 12;
