@@ -37,7 +37,7 @@ the correlation with the conjugate template
 
 and the statistic ``stat = |Re| + |Im|``, which is at most 8,192 and is kept in 14 bits.
 
-``TEMPLATES`` engines (8, set in ``rdet_pkg``) each evaluate one template. They take
+``TEMPLATES`` engines (6, set in ``rdet_pkg``) each evaluate one template. They take
 one channel at a time and 8 taps a cycle, so a channel takes 2 cycles and the four
 channels 8 of the 12 cycles of a frame. A tap selector shared by the engines presents
 the 8 samples of the current channel and half.

@@ -105,7 +105,7 @@ module rdet_bist_ctrl
   always_comb begin
     state_next = state;
     case (state)
-      SETTLE: if (count == SETTLE_AT) state_next = run_seen ? ENTER : IDLE;
+      SETTLE: if (count == SETTLE_AT) state_next = state_t'(run_seen ? ENTER : IDLE);
       IDLE:   if (run_seen) state_next = ENTER;
       ENTER:  if (count == START_AT) state_next = TEST;
       TEST:   if (!run_seen) state_next = LEAVE;
@@ -116,7 +116,7 @@ module rdet_bist_ctrl
   end
 
   assign entering = state_next == ENTER && state != ENTER;
-  assign holding = state_next inside {ENTER, TEST, LEAVE, EXIT};
+  assign holding = state_next == ENTER || state_next == TEST || state_next == LEAVE || state_next == EXIT;
   assign part_selected_next = entering ? select_sync[PARTITIONS:1] : selected[PARTITIONS:1];
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -178,7 +178,7 @@ module rdet_bist_ctrl
       part_run <= '0;
     end else begin
       engine_start <= state_next == TEST && selected[0];
-      part_run <= {PARTITIONS{state_next inside {ENTER, TEST}}} & part_selected_next;
+      part_run <= {PARTITIONS{state_next == ENTER || state_next == TEST}} & part_selected_next;
     end
   end
 

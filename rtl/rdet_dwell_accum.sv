@@ -90,6 +90,11 @@ module rdet_dwell_accum
   logic [BANKS-1:0][CHANNELS-1:0][3:0]  peak_template;
   logic [BANKS-1:0][CHANNELS-1:0][3:0]  pri_hits;
   logic [BANKS-1:0][CHANNELS-1:0][5:0]  pri_bin;
+  logic [CHANNELS-1:0][15:0] bank_count;
+  logic [CHANNELS-1:0][13:0] bank_peak;
+  logic [CHANNELS-1:0][3:0]  bank_template;
+  logic [CHANNELS-1:0][3:0]  bank_hits;
+  logic [CHANNELS-1:0][5:0]  bank_bin;
 
   // Event update
   logic        event_parity;
@@ -249,9 +254,17 @@ module rdet_dwell_accum
   end
 
   // Read one accumulator
-  assign read_count = pulse_count[read_bank][read_channel];
-  assign read_peak = peak_amplitude[read_bank][read_channel];
-  assign read_hits = pri_hits[read_bank][read_channel];
+  // Select the bank and then the channel in two steps, because Icarus takes only one
+  // variable index per select.
+  assign bank_count = pulse_count[read_bank];
+  assign bank_peak = peak_amplitude[read_bank];
+  assign bank_template = peak_template[read_bank];
+  assign bank_hits = pri_hits[read_bank];
+  assign bank_bin = pri_bin[read_bank];
+
+  assign read_count = bank_count[read_channel];
+  assign read_peak = bank_peak[read_channel];
+  assign read_hits = bank_hits[read_channel];
 
   assign count_next = &read_count ? read_count : read_count + 16'd1;
   assign hits_next = &read_hits ? read_hits : read_hits + 4'd1;
@@ -332,9 +345,9 @@ module rdet_dwell_accum
       close_channel <= close_counter;
       close_count <= read_count;
       close_peak <= read_peak;
-      close_template <= peak_template[read_bank][read_channel];
+      close_template <= bank_template[read_channel];
       close_hits <= read_hits;
-      close_bin <= pri_bin[read_bank][read_channel];
+      close_bin <= bank_bin[read_channel];
     end
   end
 

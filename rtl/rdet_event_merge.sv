@@ -29,15 +29,16 @@ module rdet_event_merge
   logic [1:0] last_partition;
   logic [1:0] partition;
   logic       found;
+  logic [30:0] head_selected;
 
   // Pick the next partition after the last one served
   always_comb begin
     found = 1'b0;
     partition = last_partition;
     for (int step = 1; step <= PARTITIONS; step++) begin
-      if (!found && head_valid[2'(int'(last_partition) + step)]) begin
+      if (!found && head_valid[last_partition + 2'(step)]) begin
         found = 1'b1;
-        partition = 2'(int'(last_partition) + step);
+        partition = last_partition + 2'(step);
       end
     end
   end
@@ -57,6 +58,8 @@ module rdet_event_merge
     end
   end
 
+  assign head_selected = head_data[partition];
+
   // Output register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,12 +77,12 @@ module rdet_event_merge
     end else if (advance && found) begin
       event_kind <= head_kind[partition];
       event_channel <= {partition, head_chan[partition]};
-      event_data <= head_data[partition];
+      event_data <= head_selected;
     end
   end
 
   // Show where the next event goes, so the accumulator read can start from a flop
-  assign next_parity = advance && found ? head_data[partition][30] : event_data[30];
+  assign next_parity = advance && found ? head_selected[30] : event_data[30];
   assign next_channel = advance && found ? {partition, head_chan[partition]} : event_channel;
 
 endmodule

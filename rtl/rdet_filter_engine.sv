@@ -68,7 +68,9 @@ module rdet_filter_engine
   // its wide fanout stay out of the adder tree's cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      half_control <= '{default: '0};
+      for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
+        half_control[k] <= '0;
+      end
     end else if (select_valid) begin
       for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
         half_control[k] <= select_half ? tap_control[k + TAPS_PER_CYCLE] : tap_control[k];

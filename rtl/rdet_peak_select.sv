@@ -90,8 +90,8 @@ module rdet_peak_select
 
   // Take the larger of each pair, the lower template on a tie
   always_comb begin
-    early_value = leaf_value;
     for (int t = 0; t < LEAVES; t++) begin
+      early_value[t] = leaf_value[t];
       early_template[t] = 4'(t);
     end
     for (int level = 0; level < EARLY_LEVELS; level++) begin
@@ -119,8 +119,10 @@ module rdet_peak_select
     if (!rst_n) begin
       candidate_channel <= '0;
       candidate_eligible <= 1'b0;
-      candidate_value <= '{default: '0};
-      candidate_template <= '{default: '0};
+      for (int i = 0; i < CANDIDATES; i++) begin
+        candidate_value[i] <= '0;
+        candidate_template[i] <= '0;
+      end
     end else if (stat_valid) begin
       candidate_channel <= stat_channel;
       candidate_eligible <= frame_eligible[stat_channel] && !cancel[stat_channel];
@@ -143,8 +145,10 @@ module rdet_peak_select
 
   // Finish the tree
   always_comb begin
-    late_value = candidate_value;
-    late_template = candidate_template;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      late_value[i] = candidate_value[i];
+      late_template[i] = candidate_template[i];
+    end
     for (int level = EARLY_LEVELS; level < LEVELS; level++) begin
       for (int i = 0; i < (LEAVES >> (level + 1)); i++) begin
         if (late_value[2 * i + 1] > late_value[2 * i]) begin

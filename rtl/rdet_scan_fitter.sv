@@ -167,7 +167,7 @@ module rdet_scan_fitter
           end
         end
         DECIDE: begin
-          state <= channel == 4'd15 ? IDLE : SETUP;
+          state <= state_t'(channel == 4'd15 ? IDLE : SETUP);
         end
       endcase
     end
@@ -279,7 +279,7 @@ module rdet_scan_fitter
       SWEEP_ZERO, SWEEP: begin
         multiply_valid = read_valid && return_second;
         if (return_index == 5'd0) begin
-          multiply_start = state == SWEEP_ZERO ? START_ZERO : START_BIAS;
+          multiply_start = start_t'(state == SWEEP_ZERO ? START_ZERO : START_BIAS);
         end
         multiply_last = state == SWEEP && return_index == 5'd31;
       end
@@ -442,7 +442,7 @@ module rdet_scan_fitter
       accumulator[22:0] <= low_sum[22:0];
       high_carry <= low_sum[23];
       high_addend <= addend_b[45:23];
-      high_start <= state == OFFSET ? START_BIAS : stage2_start;
+      high_start <= start_t'(state == OFFSET ? START_BIAS : stage2_start);
       high_last <= stage2_valid && stage2_last;
     end
   end

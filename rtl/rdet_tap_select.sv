@@ -64,10 +64,12 @@ module rdet_tap_select
     if (!rst_n) begin
       tap_half <= 1'b0;
       tap_channel <= '0;
-      tap_i <= '{default: '0};
-      tap_q <= '{default: '0};
-      tap_sum <= '{default: '0};
-      tap_difference <= '{default: '0};
+      for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
+        tap_i[k] <= '0;
+        tap_q[k] <= '0;
+        tap_sum[k] <= '0;
+        tap_difference[k] <= '0;
+      end
     end else if (running) begin
       tap_half <= select_half;
       tap_channel <= select_channel;

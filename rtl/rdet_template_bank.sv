@@ -96,8 +96,12 @@ module rdet_template_bank
 
   // Read back thresholds and templates in use
   always_comb begin
-    threshold_words = '{default: '0};
-    template_words = '{default: '0};
+    for (int t = 0; t < 16; t++) begin
+      threshold_words[t] = '0;
+    end
+    for (int w = 0; w < 32; w++) begin
+      template_words[w] = '0;
+    end
     for (int t = 0; t < TEMPLATES; t++) begin
       threshold_words[t] = thresholds[t];
       template_words[2 * t] = templates[t][31:0];
