@@ -19,6 +19,13 @@ sdc = ["constraints/rdet_top_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/rdet_top_mbist.sdc"]
 
+# Scan is stitched after placement on ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
 # Memories and the hardened partition
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,0 +1,137 @@
+# steenbok-rdet implementation
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+PROJECT := $(CURDIR)
+BUILD := build/flow
+THREADS := 8
+export TMPDIR := /tmp
+
+# Sources, as each level's design file lists them
+# PART_RTL can name a stand-in for the partition while its logic is written.
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+PART_RTL ?= rtl/rdet_part.sv
+PART_SOURCES := $(patsubst rtl/rdet_part.sv,$(PART_RTL),$(call design_files,designs/rdet_part.json))
+TOP_SOURCES := $(call design_files,design.json)
+
+# Tools
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  PROJECT=$(PROJECT) WORK_HOME=$(abspath $(BUILD))/orfs NUM_CORES=$(THREADS) \
+  YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
+OPENROAD = openroad -no_init -exit -threads $(THREADS)
+ORFS_RESULTS = $(abspath $(BUILD))/orfs/results/ihp-sg13g2
+
+# Write a stage key: the hash of its inputs' content, rewritten only when that changes
+define key
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  .*/|  |'; echo '$(1)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key $@ changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Synthesis
+$(BUILD)/part/synth.key: $(PART_SOURCES) flow/synth.tcl flow/part.mk constraints/rdet_part_func.sdc FORCE
+	$(call key,$(PART_SOURCES))
+$(BUILD)/part/synth.v: $(BUILD)/part/synth.key
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/part.mk PART_SOURCES="$(abspath $(PART_SOURCES))" \
+	  do-yosys-canonicalize do-yosys
+	cp $(ORFS_RESULTS)/rdet_part/base/1_2_yosys.v $@
+	LEVEL=part $(OPENROAD) flow/synth_report.tcl | tee $(BUILD)/part/synth_report.txt
+
+PART_VIEWS := $(wildcard $(BUILD)/part/views/rdet_part.lef $(BUILD)/part/views/rdet_part_slow.lib)
+$(BUILD)/top/synth.key: $(TOP_SOURCES) flow/synth.tcl flow/top.mk constraints/rdet_top_func.sdc $(PART_VIEWS) FORCE
+	$(call key,$(TOP_SOURCES))
+$(BUILD)/top/synth.v: $(BUILD)/top/synth.key
+	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/top.mk TOP_SOURCES="$(abspath $(TOP_SOURCES))" \
+	  $(if $(PART_VIEWS),PART_LEF=$(abspath $(word 1,$(PART_VIEWS))) PART_LIB=$(abspath $(word 2,$(PART_VIEWS)))) \
+	  do-yosys-canonicalize do-yosys
+	cp $(ORFS_RESULTS)/rdet_top/base/1_2_yosys.v $@
+	LEVEL=top $(OPENROAD) flow/synth_report.tcl | tee $(BUILD)/top/synth_report.txt
+
+.PHONY: part-synth top-synth
+part-synth: $(BUILD)/part/synth.v
+top-synth: $(BUILD)/top/synth.v
+
+# OpenROAD stages, each keyed on its inputs
+# $(1) level, $(2) stage, $(3) script, $(4) upstream database or netlist
+define stage
+$(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constraints/rdet_$(1)_func.sdc FORCE
+	$$(call key,$(1) $(2))
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
+	LEVEL=$(1) $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+endef
+
+$(eval $(call stage,part,floorplan,flow/floorplan_part.tcl,$(BUILD)/part/synth.v))
+$(eval $(call stage,part,scan,flow/scan.tcl,$(BUILD)/part/floorplan.odb))
+$(eval $(call stage,part,pdn,flow/pdn_part.tcl,$(BUILD)/part/scan.odb))
+$(eval $(call stage,part,global_place,flow/global_place.tcl flow/stitch.tcl,$(BUILD)/part/pdn.odb))
+$(eval $(call stage,part,place,flow/place.tcl,$(BUILD)/part/global_place.odb))
+
+.PHONY: part-floorplan part-scan part-pdn part-global-place part-place
+part-floorplan: $(BUILD)/part/floorplan.odb
+part-scan: $(BUILD)/part/scan.odb
+part-pdn: $(BUILD)/part/pdn.odb
+part-global-place: $(BUILD)/part/global_place.odb
+part-place: $(BUILD)/part/place.odb
+
+# CI: the partition through global placement, failing on any constraint, macro or supply fault
+.PHONY: ci-flow
+ci-flow: $(BUILD)/part/global_place.odb
+	LEVEL=part $(OPENROAD) flow/ci_check.tcl 2>&1 | tee $(BUILD)/part/ci_check.log
+	@if grep -h -E '^\[(WARNING|ERROR) STA-[0-9]+\].*(not found|matches nothing)' \
+	    $(BUILD)/part/ci_check.log $(BUILD)/part/global_place.log; then \
+	  echo "ci: a constraint matches nothing"; exit 1; fi
+	@echo "ci: flow checks passed"
+
+# Floorplan and scan targets of the placed partition
+.PHONY: check-floorplan check-floorplan-fault
+check-floorplan: $(BUILD)/part/place.odb
+	openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
+
+# Show the check failing on settings that move the pins west
+check-floorplan-fault: $(BUILD)/part/place.odb
+	@if CHECK_SETTINGS=tests/faults/part_settings_pins_west.tcl \
+	    openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl; then \
+	  echo "check-floorplan-fault: the check passed on a bad input"; exit 1; fi
+	@echo "check-floorplan-fault: the check failed on the bad input, as it must"
+
+# Partition views, one corner a session
+$(BUILD)/part/views.key: $(BUILD)/part/place.odb flow/abstract.tcl flow/common.tcl constraints/rdet_part_func.sdc FORCE
+	$(call key,part views)
+$(BUILD)/part/views/rdet_part.lef: $(BUILD)/part/views.key
+	for corner in slow typ fast; do \
+	  LEVEL=part CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/part/views_$$corner.log || exit 1; \
+	done
+
+.PHONY: part-views
+part-views: $(BUILD)/part/views/rdet_part.lef
+
+# Top stages, on the partition's views
+$(eval $(call stage,top,floorplan,flow/floorplan_top.tcl,$(BUILD)/top/synth.v $(BUILD)/part/views/rdet_part.lef))
+$(eval $(call stage,top,scan,flow/scan.tcl,$(BUILD)/top/floorplan.odb))
+$(eval $(call stage,top,pdn,flow/pdn_top.tcl,$(BUILD)/top/scan.odb))
+$(eval $(call stage,top,global_place,flow/global_place.tcl flow/stitch.tcl,$(BUILD)/top/pdn.odb))
+$(eval $(call stage,top,place,flow/place.tcl,$(BUILD)/top/global_place.odb))
+
+.PHONY: top-floorplan top-scan top-pdn top-global-place top-place
+top-floorplan: $(BUILD)/top/floorplan.odb
+top-scan: $(BUILD)/top/scan.odb
+top-pdn: $(BUILD)/top/pdn.odb
+top-global-place: $(BUILD)/top/global_place.odb
+top-place: $(BUILD)/top/place.odb
+
+# Placed timing at the slow corner and layout pictures
+.PHONY: part-timing top-timing part-image top-image
+part-timing top-timing: %-timing: $(BUILD)/%/place.odb
+	LEVEL=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/$*/timing.txt
+part-image top-image: %-image: $(BUILD)/%/place.odb
+	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+
+# Early sign-off on each placed level
+.PHONY: part-early top-early
+part-early: $(BUILD)/part/place.odb
+	signoff run signoff/rdet_part.toml --early $<
+top-early: $(BUILD)/top/place.odb
+	signoff run signoff/rdet_top.toml --early $<

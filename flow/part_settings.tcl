@@ -1,0 +1,42 @@
+# Partition settings
+
+set design rdet_part
+set sram_macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set sdc_func constraints/rdet_part_func.sdc
+
+# Floorplan
+# Synthesis at 6 templates: 407,000 um2 of cells without buffers and 4,317 flops. Scan adds 14.5 um2 a flop
+# and the tree and repair about 17.5%, so 552,000 um2 of cells and 246,370 um2 of macros fill a 1.478 mm2 core
+# to 54%.
+set core_width 1409.28
+set core_height 1047.06
+set core_margin_x 9.60
+set core_margin_y 7.56
+set target_utilization 54
+set macro_halo 20.0
+set descriptor_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set descriptor_orient MX
+set histogram_macro RM_IHPSG13_2P_256x32_c2_bm_bist
+set histogram_orient R0
+set pin_side east
+set pin_layer Metal3
+set pin_band_um 330.0
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer Metal5
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+# The partition has one clock, so its chains need no lockup latch.
+set scan_chains {0 1}
+set scan_exclude {}
+
+# Grid
+set grid_strap_layer Metal5
+set grid_pin_layer TopMetal1
+
+# Placement
+set place_density 0.60
+set dont_use_cells {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,41 @@
+# Top settings
+
+set design rdet_top
+set sram_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set sdc_func constraints/rdet_top_func.sdc
+
+# Floorplan
+# Two partitions a side of a 500 um spine, a 30 um channel between each pair and a 60 um margin
+# below them for the register port, which makes the die 3:2.
+set core_margin_x 9.60
+set core_margin_y 7.56
+set spine_width 499.20
+set channel_height 30.24
+set register_margin 60.48
+set partitions {u_part0 MX south west u_part1 R0 north west u_part2 MY north east u_part3 R180 south east}
+set dwell_macro RM_IHPSG13_1P_512x32_c2_bm_bist
+set queue_macro RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_channel 40.32
+set macro_halo 20.0
+
+# Pins
+set stream_layers {Metal2 Metal4}
+set west_layer Metal3
+
+# Routing
+set min_routing_layer Metal2
+set max_routing_layer TopMetal1
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+
+# Scan
+# The TAP's registers and every synchronizer's first stage stay out of the chains.
+set scan_chains {8 9}
+set scan_exclude {u_tap.* *.first_reg}
+
+# Grid
+set grid_pin_layer TopMetal2
+
+# Placement
+set place_density 0.55
+set dont_use_cells {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}

@@ -1,0 +1,58 @@
+# steenbok-rdet partition
+include = "signoff/rdet_part.limits.toml"
+design = "designs/rdet_part.json"
+
+[files]
+synth = "build/flow/part/synth.v"
+odb = "build/flow/part/place.odb"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rdet_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdet_part_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/rdet_part_mbist.sdc"]
+
+# Port budgets, half of each period outside, registered on both sides
+[[timing.port]]
+name = "*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan is stitched after placement on ports that the RTL declares
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# The top's memories, for the bench that tests the partition in place
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
