@@ -135,3 +135,33 @@ part-early: $(BUILD)/part/place.odb
 	signoff run signoff/rdet_part.toml --early $<
 top-early: $(BUILD)/top/place.odb
 	signoff run signoff/rdet_top.toml --early $<
+
+# Continuous integration: function, own checks, the partition through placement, early sign-off
+CI_JOBS ?= 12
+CI_OUT := build/ci
+
+.PHONY: ci ci-tools ci-lock ci-own ci-function ci-early
+ci: ci-tools ci-lock ci-own ci-function ci-flow check-floorplan check-floorplan-fault ci-early
+	@echo "ci: all checks passed"
+
+ci-tools:
+	@for tool in signoff yosys openroad verilator iverilog python3; do \
+	  command -v $$tool >/dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "ci: tools found"
+
+ci-lock:
+	signoff lock
+
+ci-own:
+	python3 model/test_model.py
+	bash tests/bist_stuck/run.sh
+	bash tests/xprop/run.sh
+
+ci-function:
+	signoff run signoff/rdet_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+	signoff run signoff/rdet_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/part
+
+ci-early: $(BUILD)/part/place.odb $(BUILD)/top/synth.v
+	signoff run signoff/rdet_part.toml --early $(BUILD)/part/place.odb --out $(CI_OUT)/part-early
+	signoff run signoff/rdet_top.toml --early $(BUILD)/top/synth.v --out $(CI_OUT)/top-early

@@ -470,8 +470,8 @@ Resets
      - The TAP. ``MBIST_CTRL`` returns to 0, which ends a BIST run in progress. The
        core and register domains keep running.
 
-Every reset is asserted asynchronously and released through a synchronizer in its own
-domain. After ``rst_core_n`` or ``rst_reg_n`` ends, the first frame or request may
+Every reset is asserted asynchronously and, with ``test_mode`` at 0, released through a
+synchronizer in its own domain. After ``rst_core_n`` or ``rst_reg_n`` ends, the first frame or request may
 follow at once. After ``trst_n`` ends, the TAP stays in Test-Logic-Reset for 2 more
 ``tck`` cycles, so hold ``tms`` high for those cycles, as after any TAP reset.
 

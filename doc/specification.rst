@@ -288,4 +288,86 @@ reader and writer. A mismatch sets the macro's fail bit.
 There are 10 scan chains. Chains 0 to 7 run through the two chains of each partition
 (chains 2p and 2p+1 through partition p) and chains 8 and 9 hold the top's registers.
 The TAP's own registers and the first stage of every synchronizer are left out. In
-``shift`` every register runs on ``tck`` through the test clock muxes.
+``shift`` every register runs on ``tck`` through the test clock muxes. In test mode the
+reset synchronizers and the BIST hold are bypassed, so each domain is reset straight from
+its reset pin and no shifting register can reset logic during a shift.
+
+Size
+----
+
+The partition was first synthesized with ``TEMPLATES`` at the planned 8 and gave
+28,834 cells without ABC's buffers, against an estimate of 17,500. Each filter engine is
+about 1,900 cells, so ``TEMPLATES`` is set to 6, the lowest accepted value and the one
+nearest the estimate, at the same throughput. The figures below are from synthesis with
+the flow's shared clock gates, without buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Cells
+     - Estimate
+     - Flops behind a clock gate
+   * - ``rdet_part`` (``TEMPLATES`` = 6)
+     - 24,437
+     - 17,500
+     - 4,234 of 4,317 (98.1%)
+   * - ``rdet_top``, own logic
+     - 16,853
+     - 12,000
+     - 4,813 of 5,102 (94.3%)
+
+The units that exceed their estimates most are the filter engines and tap selector,
+which register the tap controls and the sums I+Q and I-Q to meet the period, and the
+top's two banks of dwell accumulators (1,408 flops), which let events of two dwells be
+in flight at once. These figures are estimates of the function, not targets, and the
+locked size limits (35,000 and 24,000 cells) hold.
+
+Floorplan
+---------
+
+The partition's core is derived from its synthesis. The cells take 407,000 um2, scan
+flops add 14.5 um2 for each of 4,317 flops and the clock tree and timing repair add
+about 17.5%, which gives 552,000 um2. With the two macros (246,370 um2) the core at 54%
+utilization is 1.478 mm2, set as 1,409.28 x 1,047.06 um (die 1,428.48 x 1,062.18 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Placement
+   * - Descriptor memory
+     - Strip along the south edge at the west end, MX, pins facing north
+   * - Histogram memory
+     - Strip along the north edge at the west end, R0, pins facing south
+   * - Macro halo
+     - 20 um
+   * - Signal pins
+     - Metal3, in a 330 um band of the east edge nearest the die's centre line
+   * - Routing
+     - Metal2 to Metal5, tracks at 0.48 um (x) and 0.42 um (y)
+   * - Grid
+     - Metal1 rails, TopMetal1 straps carrying the supply pins, Metal5 straps across
+       the macros' Metal4 supply pins
+
+The top is 3,375.36 x 2,230.20 um (aspect 1.51). A 499.2 um spine runs north to south in
+the middle. Partition 0 lies south-west (MX), 1 north-west (R0), 2 north-east (MY) and
+3 south-east (R180), so every partition's pin band faces the spine next to the clock
+root. The channels between partitions 0 and 1 and between 2 and 3 are seven rows (26.46 um),
+within the 30 um limit, and a
+60.48 um margin below partitions 0 and 3 carries the register port's nets to the spine's
+foot. The frame and report stream pins sit on the south edge in channel order, west to
+east, alternating Metal2 and Metal4, with ``clk_core`` and ``rst_core_n`` between the
+streams. The register port's pins sit at the south end of the west edge and the JTAG and
+scan pins at the mouth of the channel between partitions 0 and 1. The dwell record and
+report queue sit at the north end of the spine with their pins facing south. The top
+routes up to TopMetal1 and carries its grid on TopMetal2, joined to the partitions'
+TopMetal1 pins. The six taps of each rail lie at the centres of a 3 x 2 tiling of the
+die: VDD at x = 562.56, 1,687.68 and 2,812.80 um and y = 557.55 and 1,672.65 um, each
+VSS tap 27.88 um above its VDD tap.
+
+The partition's port budgets follow from registering both sides of its edge: each side
+gets half of the period less the setup uncertainty, (8.696 - 0.26) / 2 = 4.2 ns in
+``func`` and ``mbist``, and (50 - 1.5) / 2 = 24 ns in ``shift``.

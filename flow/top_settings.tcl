@@ -5,12 +5,12 @@ set sram_macros {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 set sdc_func constraints/rdet_top_func.sdc
 
 # Floorplan
-# Two partitions a side of a 500 um spine, a 30 um channel between each pair and a 60 um margin
-# below them for the register port, which makes the die 3:2.
+# Two partitions a side of a 500 um spine, a channel of seven rows between each pair (26.46 um,
+# inside the 30 um limit) and a 60 um margin below them for the register port.
 set core_margin_x 9.60
 set core_margin_y 7.56
 set spine_width 499.20
-set channel_height 30.24
+set channel_height 26.46
 set register_margin 60.48
 set partitions {u_part0 MX south west u_part1 R0 north west u_part2 MY north east u_part3 R180 south east}
 set dwell_macro RM_IHPSG13_1P_512x32_c2_bm_bist

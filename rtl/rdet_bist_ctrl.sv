@@ -7,6 +7,9 @@ module rdet_bist_ctrl
   input  logic                            clk_core,
   input  logic                            rst_core_n,
 
+  // Scan test mode
+  input  logic                            test_mode,
+
   // TAP clock and synchronized TAP reset
   input  logic                            tck,
   input  logic                            trst_n,
@@ -71,6 +74,8 @@ module rdet_bist_ctrl
   logic [2*PARTITIONS+1:0] fail_q;
   logic [PARTITIONS:0] engines_done;
   logic [2*PARTITIONS+1:0] fail_mask;
+  logic func_hold_n;
+  logic [PARTITIONS-1:0] part_hold_n;
 
   // Synchronize the run and select bits
   // The select bits change at the same tck edge as run or earlier, so one more stage on run lets
@@ -150,15 +155,21 @@ module rdet_bist_ctrl
   // A selected partition stays out of this reset and holds its own logic from bist_run.
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      func_rst_n <= 1'b0;
-      part_rst_n <= '0;
+      func_hold_n <= 1'b0;
+      part_hold_n <= '0;
       active <= 1'b0;
     end else begin
-      func_rst_n <= state_next == IDLE;
-      part_rst_n <= {PARTITIONS{state_next == IDLE}} | ({PARTITIONS{holding}} & part_selected_next);
+      func_hold_n <= state_next == IDLE;
+      part_hold_n <= {PARTITIONS{state_next == IDLE}} | ({PARTITIONS{holding}} & part_selected_next);
       active <= holding;
     end
   end
+
+  // Bypass the hold flops in test mode
+  // They are scan flops, so in test mode both levels follow rst_core_n, which the core reset
+  // synchronizer then passes straight from the pin.
+  assign func_rst_n = test_mode ? rst_core_n : func_hold_n;
+  assign part_rst_n = test_mode ? {PARTITIONS{rst_core_n}} : part_hold_n;
 
   // Raise the macros' select two cycles into the hold and drop it two cycles before the end
   always_ff @(posedge clk_core or negedge rst_core_n) begin

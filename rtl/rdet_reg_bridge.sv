@@ -15,6 +15,9 @@ module rdet_reg_bridge (
   input  logic        clk_core,
   input  logic        core_rst_n,
 
+  // Scan test mode
+  input  logic        test_mode,
+
   // Access, held while it is made
   output logic        held_wr,
   output logic [11:0] held_addr,
@@ -36,12 +39,14 @@ module rdet_reg_bridge (
   rdet_reset_sync u_reg_reset (
     .clk(clk_reg),
     .rst_in_n(rst_reg_n & core_rst_n),
+    .test_mode(test_mode),
     .rst_out_n(reg_half_rst_n)
   );
 
   rdet_reset_sync u_core_reset (
     .clk(clk_core),
     .rst_in_n(reg_half_rst_n & core_rst_n),
+    .test_mode(test_mode),
     .rst_out_n(core_half_rst_n)
   );
 

@@ -166,12 +166,14 @@ module rdet_top
   rdet_reset_sync u_core_reset (
     .clk(core_clk),
     .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
     .rst_out_n(core_reset_n)
   );
 
   rdet_reset_sync u_tap_reset (
     .clk(tck),
     .rst_in_n(trst_n),
+    .test_mode(test_mode),
     .rst_out_n(tap_reset_n)
   );
 
@@ -192,6 +194,7 @@ module rdet_top
   rdet_bist_ctrl u_bist_ctrl (
     .clk_core(core_clk),
     .rst_core_n(core_reset_n),
+    .test_mode(test_mode),
     .tck(tck),
     .trst_n(tap_reset_n),
     .run(mbist_run),
@@ -257,6 +260,7 @@ module rdet_top
     .reg_rdata(reg_rdata),
     .clk_core(core_clk),
     .core_rst_n(func_reset_n),
+    .test_mode(test_mode),
     .held_wr(held_wr),
     .held_addr(held_addr),
     .held_wdata(held_wdata),
