@@ -97,6 +97,7 @@
       "+test=idle",
       "+test=cases +cases=early,same_frame,queue_full",
       "+test=cases +cases=template,hist_bin,enable,epoch",
+      "+test=cases +cases=scan,pulse_gap,complex_taps",
       "+test=regs",
       "+test=resets +seed=1",
       "+test=resets +seed=2",

@@ -669,6 +669,79 @@ def case_queue_full():
     return case
 
 
+# Case: a rotating antenna on one channel beside steady emitters
+SCAN_ROTATION = 2
+
+
+def case_scan():
+    case = Case('scan')
+    templates = [impulse_taps()] + [zero_taps()] * 7
+    thresholds = [50] + [0x3FFF] * 7
+    frames = close_frame(3) + 40
+    scene = Scene(frames)
+
+    # Channel 6 sees the beam for one dwell in every two, channels 2 and 15 in every dwell
+    for start in range(30, frames, 72):
+        dwell = start // DWELL_FRAMES
+        if dwell % SCAN_ROTATION == 0 and start + 2 < (dwell + 1) * DWELL_FRAMES:
+            scene.add(6, start, [(1, 0)] * 2, 80)
+        scene.add(2, start + 20, [(1, 0)] * 2, 70)
+        scene.add(15, start + 40, [(1, 0)] * 2, 90)
+
+    # Leave channel 0 disabled below the scanning channel, and channel 9 enabled and empty
+    setup(case, templates, thresholds, bin_shift=4, conf_step=0x011400, conf_level=0x020A,
+          scan_floor=16, scan_frac=100, enables=(0xE, 0xF, 0x2, 0x8), scene=scene)
+    play(case, scene, case.frame_count)
+    final_reads(case, bins_per_channel=2, slots_per_channel=1, channels=(2, 6, 9, 15))
+    return case
+
+
+# Case: pulses that end on the last channel of a partition just before frames stop
+def case_pulse_gap():
+    case = Case('pulse_gap')
+    templates = [impulse_taps()] + [zero_taps()] * 7
+    thresholds = [50] + [0x3FFF] * 7
+    scene = Scene(400)
+    ends = (60, 110, 170, 240, 320)
+    for k, end in enumerate(ends):
+        for p in range(rm.PARTITIONS):
+            scene.add(4 * p + 3, end - 1 - k % 3, [(1, 0)] * (1 + k % 3), 80 + 10 * p)
+    scene.add(4, 200, [(1, 0)] * 3, 80)
+    setup(case, templates, thresholds, enables=(0xF, 0xF, 0xF, 0xF), scene=scene)
+
+    # Stop the frames right after each frame that ends the pulses
+    first = case.frame_count
+    for k, end in enumerate(ends):
+        play(case, scene, first, end + 1)
+        case.gap(40 + 150 * k)
+        first = end + 1
+    play(case, scene, first)
+    final_reads(case, bins_per_channel=2, slots_per_channel=5, channels=(3, 4, 7, 11, 15))
+    return case
+
+
+# Case: templates with complex taps of both signs on engines 3 and 5
+# Every tap is complex, because a fault in one tap's sign logic shows only where that tap is used.
+def case_complex_taps():
+    case = Case('complex_taps')
+    generator = random.Random(7)
+    code_3 = [(1, 1), (-1, -1)] * 8
+    code_5 = [(1, 1)] * 16
+    templates = [zero_taps()] * 3 + [code_3, zero_taps(), code_5]
+    thresholds = [0x3FFF] * 3 + [600, 0x3FFF, 600]
+    scene = Scene(420)
+    for k, start in enumerate(range(40, 380, 40)):
+        for c in (0, 2, 5, 11):
+            code = code_3 if (k + c) % 2 else code_5
+            scene.add(c, start + c, code, 24 + generator.randrange(12))
+            for t in range(start + c, start + c + 16):
+                scene.i[c][t] += generator.randrange(-9, 10)
+                scene.q[c][t] += generator.randrange(-9, 10)
+    setup(case, templates, thresholds, scene=scene)
+    play(case, scene, case.frame_count)
+    final_reads(case, bins_per_channel=2, slots_per_channel=9, channels=(0, 2, 5, 11))
+    return case
+
 CASES = {
     'workload': case_workload,
     'early': case_early,
@@ -680,6 +753,9 @@ CASES = {
     'hist_bin': case_hist_bin,
     'enable': case_enable,
     'epoch': case_epoch,
+    'scan': case_scan,
+    'pulse_gap': case_pulse_gap,
+    'complex_taps': case_complex_taps,
 }
 
 

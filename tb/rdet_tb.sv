@@ -1220,6 +1220,7 @@ module rdet_tb;
     realtime start;
     realtime finish;
     realtime run_length;
+    realtime engine_length[5];
     realtime ack_time;
     int unsigned delivered;
 
@@ -1249,6 +1250,17 @@ module rdet_tb;
     if (out[10:0] !== 11'h0)
       fail($sformatf("MBIST_STATUS captured %h before any run", out[10:0]));
 
+    // Clear MBIST_CTRL through Test-Logic-Reset entered with tms alone
+    $display("mbist: TAP reset through tms");
+    tap.shift_ir(IR_MBIST_CTRL, captured);
+    tap.shift_dr(6, 64'h3E, out);
+    tap.reset_by_tms();
+    tap.check_idcode(1'b0, "IDCODE after a reset through tms");
+    tap.shift_ir(IR_MBIST_CTRL, captured);
+    tap.shift_dr(6, 64'h0, out);
+    if (out[5:0] !== 6'h0)
+      fail($sformatf("MBIST_CTRL captured %h after a reset through tms", out[5:0]));
+
     // Full run on a quiet core
     $display("mbist: run with all selects");
     start = $realtime;
@@ -1264,6 +1276,26 @@ module rdet_tb;
     host.check(REG_STATUS, 32'h1, 32'hFFFFFFFF, "STATUS after BIST");
     check_core_defaults("after BIST");
     check_frame_time("after BIST");
+
+    // Run each engine alone, and compare the partitions' engines with each other
+    for (int target = 0; target < 5; target++) begin
+      logic [5:0] select;
+      string name;
+      select = 6'(1 << (target + 1)) | 6'h1;
+      name = target == 0 ? "mbist top alone" : $sformatf("mbist partition %0d alone", target - 1);
+      $display("mbist: run with select %b", select[5:1]);
+      start = $realtime;
+      mbist_write(select);
+      mbist_wait(name, finish);
+      engine_length[target] = finish - start;
+      mbist_write(select & 6'h3E);
+      wait (!bist_window);
+    end
+    for (int part = 1; part < 4; part++) begin
+      if (engine_length[part + 1] < 0.9 * engine_length[1] || engine_length[part + 1] > 1.1 * engine_length[1])
+        fail($sformatf("mbist: partition %0d's run took %0.0f ns against %0.0f ns for partition 0",
+                       part, engine_length[part + 1], engine_length[1]));
+    end
 
     // Core reset in mid-BIST restarts the engines
     $display("mbist: core reset during a run");
