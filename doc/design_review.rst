@@ -54,7 +54,8 @@ later added S1 and S2.
      - An empty channel and a steady emitter give R(L) = R(0) at every lag, and so a scan
        detection on every pass.
      - Autocovariance C(L) = R(L) - S^2/32 with a floor on C(0), searched over lags 1 to 16.
-     - Model self-test: empty, steady and rotating sources.
+     - Model self-test: empty, steady and rotating sources. Bench case ``scan``: a
+       rotating source reported at lag 2, steady and empty channels not.
    * - R6
      - medium
      - Rewriting a template's two words during a pulse filters frames with half of each
@@ -67,8 +68,8 @@ later added S1 and S2.
        and 1 has.
      - Only the 27 JTAG and scan nets use the channel. The register port's pins sit at
        the south end of the west edge and its nets run in a 60 um core margin.
-     - Top global route without overflow, and the floorplan check of pin sides and
-       channel widths.
+     - Top global route without overflow (not yet run). The channels are 26.46 um in
+       the placed top.
    * - R8
      - high
      - The root gate's enable flop loads scan data in ``shift``, so the partitions' chains
@@ -76,14 +77,16 @@ later added S1 and S2.
      - Root gates are ``sg13g2_slgcp_1`` with their test enable on ``test_mode``. Local
        gates take ``scan_en``.
      - Scan shift simulation through every chain with all-zeros, all-ones and random
-       patterns.
+       patterns (not yet written). Reset flops are bypassed in test mode so that a shift
+       never resets a domain.
    * - R9
      - medium
      - In ``shift`` the TAP's registers on raw ``tck`` and the chain ends behind the test
        mux and tree differ by about 2 ns, past the port-register skew limit.
      - The TAP's ``tck`` branch is delayed after clock tree synthesis to the muxed tree's
        latency.
-     - Sign-off timing in ``shift`` and the skew report of the ``tck`` port registers.
+     - Sign-off timing in ``shift`` and the skew report of the ``tck`` port registers
+       (not yet run, as the clock trees are not built).
    * - S1
      - medium
      - A steady emitter that switches on leaves 16 words of A and 16 zeros in the record.
@@ -91,7 +94,8 @@ later added S1 and S2.
        dwells needs, so the emitter is detected at lag 1 in every dwell.
      - The best lag is searched only beyond the first lag at which C(L) is zero or
        negative, and there is no detection without one.
-     - Model self-test, switched-on emitter case.
+     - Model self-test, switched-on emitter case. Bench case ``scan``, steady
+       emitters on channels 2 and 15.
    * - S2
      - high
      - A BIST run resets the core half of the register bridge while the register half

@@ -352,7 +352,7 @@ utilization is 1.478 mm2, set as 1,409.28 x 1,047.06 um (die 1,428.48 x 1,062.18
      - Metal1 rails, TopMetal1 straps carrying the supply pins, Metal5 straps across
        the macros' Metal4 supply pins
 
-The top is 3,375.36 x 2,230.20 um (aspect 1.51). A 499.2 um spine runs north to south in
+The top is 3,375.36 x 2,226.42 um (aspect 1.52). A 499.2 um spine runs north to south in
 the middle. Partition 0 lies south-west (MX), 1 north-west (R0), 2 north-east (MY) and
 3 south-east (R180), so every partition's pin band faces the spine next to the clock
 root. The channels between partitions 0 and 1 and between 2 and 3 are seven rows (26.46 um),
@@ -365,8 +365,8 @@ scan pins at the mouth of the channel between partitions 0 and 1. The dwell reco
 report queue sit at the north end of the spine with their pins facing south. The top
 routes up to TopMetal1 and carries its grid on TopMetal2, joined to the partitions'
 TopMetal1 pins. The six taps of each rail lie at the centres of a 3 x 2 tiling of the
-die: VDD at x = 562.56, 1,687.68 and 2,812.80 um and y = 557.55 and 1,672.65 um, each
-VSS tap 27.88 um above its VDD tap.
+die: VDD at x = 562.56, 1,687.68 and 2,812.80 um and y = 556.61 and 1,669.82 um, each
+VSS tap 27.83 um above its VDD tap.
 
 The partition's port budgets follow from registering both sides of its edge: each side
 gets half of the period less the setup uncertainty, (8.696 - 0.26) / 2 = 4.2 ns in
