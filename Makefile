@@ -7,6 +7,9 @@ BUILD := build/flow
 THREADS := 8
 export TMPDIR := /tmp
 
+# Remove a half-written target when its recipe fails
+.DELETE_ON_ERROR:
+
 # Sources, as each level's design file lists them
 # PART_RTL can name a stand-in for the partition while its logic is written.
 design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
@@ -162,6 +165,6 @@ ci-function:
 	signoff run signoff/rdet_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
 	signoff run signoff/rdet_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/part
 
-ci-early: $(BUILD)/part/place.odb $(BUILD)/top/synth.v
+ci-early: $(BUILD)/part/place.odb $(BUILD)/part/views/rdet_part.lef $(BUILD)/top/synth.v
 	signoff run signoff/rdet_part.toml --early $(BUILD)/part/place.odb --out $(CI_OUT)/part-early
 	signoff run signoff/rdet_top.toml --early $(BUILD)/top/synth.v --out $(CI_OUT)/top-early
