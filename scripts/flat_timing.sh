@@ -1,0 +1,215 @@
+#!/bin/bash
+# Flat timing across the top and its partitions
+set -euo pipefail
+
+repo=$(cd "$(dirname "$0")/.." && pwd)
+cd "$repo"
+export TMPDIR=/tmp
+
+usage() {
+  cat <<'EOF'
+usage: scripts/flat_timing.sh [options]
+  --top-netlist FILE     top netlist (default build/signoff/rdet_top/layout/final.v)
+  --part-netlist FILE    partition netlist, module rdet_part (default build/signoff/rdet_part/layout/final.v)
+  --top-db FILE          write the top netlist from this database instead
+  --part-db FILE         write the partition netlist from this database instead
+  --top-spef PATTERN     top parasitics, CORNER replaced by the corner, or none
+  --part-spef PATTERN    partition parasitics, read once for each partition, or none
+  --placed               both netlists from build/flow/{top,part}/place.odb, no parasitics
+  --clocks KIND          ideal or propagated (default propagated with both parasitics, else ideal)
+  --modes LIST           default "func shift mbist"
+  --corners LIST         default "slow fast"
+  --sdc FILE             read this SDC in place of each mode's own
+  --paths N              boundary paths listed per check (default 10)
+  --out DIR              default build/sta/flat
+  --expect-fail CHECK    pass only if every session fails CHECK (setup, hold or unconstrained)
+EOF
+  exit 1
+}
+
+# Read the options
+top_netlist=build/signoff/rdet_top/layout/final.v
+part_netlist=build/signoff/rdet_part/layout/final.v
+top_db=""
+part_db=""
+top_spef=build/signoff/rdet_top/parasitics/CORNER.spef
+part_spef=build/signoff/rdet_part/parasitics/CORNER.spef
+clocks=""
+modes="func shift mbist"
+corners="slow fast"
+sdc_override=""
+paths=10
+out=build/sta/flat
+expect_fail=""
+jobs=4
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || [ "$1" = --placed ] || usage
+  case $1 in
+    --top-netlist) top_netlist=$2; shift 2 ;;
+    --part-netlist) part_netlist=$2; shift 2 ;;
+    --top-db) top_db=$2; shift 2 ;;
+    --part-db) part_db=$2; shift 2 ;;
+    --top-spef) top_spef=$2; shift 2 ;;
+    --part-spef) part_spef=$2; shift 2 ;;
+    --placed) top_db=build/flow/top/place.odb; part_db=build/flow/part/place.odb
+              top_spef=none; part_spef=none; shift ;;
+    --clocks) clocks=$2; shift 2 ;;
+    --modes) modes=$2; shift 2 ;;
+    --corners) corners=$2; shift 2 ;;
+    --sdc) sdc_override=$2; shift 2 ;;
+    --paths) paths=$2; shift 2 ;;
+    --out) out=$2; shift 2 ;;
+    --expect-fail) expect_fail=$2; shift 2 ;;
+    *) usage ;;
+  esac
+done
+case $expect_fail in
+  ""|setup|hold|unconstrained) ;;
+  *) echo "flat: --expect-fail takes setup, hold or unconstrained"; exit 1 ;;
+esac
+for tool in sta openroad; do
+  command -v $tool > /dev/null || { echo "flat: $tool is not installed"; exit 1; }
+done
+mkdir -p "$out"
+
+# Write netlists from databases, read-only
+write_netlist() {
+  local database=$1 netlist=$2
+  [ -f "$database" ] || { echo "flat: no database $database"; exit 1; }
+  echo "flat: writing $netlist from $database"
+  if ! DATABASE=$database NETLIST=$netlist openroad -no_init -exit -threads 1 \
+      <(printf 'read_db $::env(DATABASE)\nwrite_verilog $::env(NETLIST)\n') > "$netlist.log" 2>&1 \
+      || [ ! -s "$netlist" ]; then
+    tail -5 "$netlist.log"
+    echo "flat: writing $netlist failed"
+    exit 1
+  fi
+}
+if [ -n "$top_db" ]; then
+  top_netlist=$out/rdet_top.v
+  write_netlist "$top_db" "$top_netlist"
+fi
+if [ -n "$part_db" ]; then
+  part_netlist=$out/rdet_part.v
+  write_netlist "$part_db" "$part_netlist"
+fi
+
+# Check every input before the first session
+missing=0
+need() {
+  if [ ! -f "$1" ]; then
+    echo "flat: missing $1"
+    missing=1
+  fi
+}
+need "$top_netlist"
+need "$part_netlist"
+for corner in $corners; do
+  case $corner in
+    slow|fast) ;;
+    *) echo "flat: no corner $corner"; exit 1 ;;
+  esac
+  [ "$top_spef" = none ] || need "${top_spef//CORNER/$corner}"
+  [ "$part_spef" = none ] || need "${part_spef//CORNER/$corner}"
+done
+for mode in $modes; do
+  need "${sdc_override:-constraints/rdet_top_$mode.sdc}"
+done
+[ $missing -eq 0 ] || exit 1
+
+if [ -z "$clocks" ]; then
+  clocks=ideal
+  [ "$top_spef" != none ] && [ "$part_spef" != none ] && clocks=propagated
+fi
+case $clocks in
+  ideal) propagated=0 ;;
+  propagated) propagated=1 ;;
+  *) echo "flat: --clocks takes ideal or propagated"; exit 1 ;;
+esac
+echo "flat: top $top_netlist, partition $part_netlist"
+echo "flat: top parasitics $top_spef, partition parasitics $part_spef, clocks $clocks"
+
+# Run one session for each mode and corner, four at a time
+start=$SECONDS
+sessions=()
+for mode in $modes; do
+  for corner in $corners; do
+    session=${mode}_$corner
+    sessions+=("$session")
+    top_file=""
+    part_file=""
+    [ "$top_spef" = none ] || top_file=${top_spef//CORNER/$corner}
+    [ "$part_spef" = none ] || part_file=${part_spef//CORNER/$corner}
+    echo "flat: starting $mode at $corner"
+    (
+      code=0
+      FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
+        FLAT_TOP_SPEF=$top_file FLAT_PART_SPEF=$part_file FLAT_PROPAGATED=$propagated FLAT_PATHS=$paths \
+        FLAT_SDC=${sdc_override:-constraints/rdet_top_$mode.sdc} FLAT_LOG=$out/$session.log \
+        timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+        > "$out/$session.log" 2>&1 || code=$?
+      echo $code > "$out/$session.status"
+      echo "flat: $mode at $corner finished (exit $code)"
+    ) &
+    while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do
+      sleep 2
+    done
+  done
+done
+wait
+echo "flat: sessions took $((SECONDS - start)) s"
+
+# Collect each session's figures
+failures=0
+printf '\n%-6s %-5s %9s %10s %9s %10s %14s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained verdict
+for session in "${sessions[@]}"; do
+  log=$out/$session.log
+  code=$(cat "$out/$session.status")
+  result=$(grep '^flat: RESULT ' "$log" || true)
+  if [ -z "$result" ]; then
+    printf '%-6s %-5s %s\n' "${session%_*}" "${session#*_}" "no result (exit $code), see $log"
+    grep -E '^flat: ERROR|^Error' "$log" | head -3 | sed 's/^/    /'
+    failures=$((failures + 1))
+    continue
+  fi
+  read -r _ _ mode corner _ setup_wns setup_tns _ hold_wns hold_tns _ unconstrained <<< "$result"
+  verdict=pass
+  if [ "$code" -ne 0 ] || grep -q -E '^Error|^flat: ERROR|^flat: FAIL' "$log"; then
+    verdict=FAIL
+    failures=$((failures + 1))
+  fi
+
+  # Count STA errors and constraints that match nothing
+  errors=$(grep -c -E '^Error|^\[ERROR' "$log" || true)
+  unmatched=$(grep -c -E '^Warning.*(not found|matches nothing|not connected)' "$log" || true)
+  if [ "$errors" -ne 0 ] || [ "$unmatched" -ne 0 ]; then
+    [ $verdict = FAIL ] || failures=$((failures + 1))
+    verdict="FAIL ($errors errors, $unmatched unmatched objects)"
+  fi
+  printf '%-6s %-5s %9.3f %10.3f %9.3f %10.3f %14d  %s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
+    "$hold_wns" "$hold_tns" "$unconstrained" "$verdict"
+done
+echo
+echo "flat: logs and path reports in $out"
+
+# Show the check failing on a bad input
+if [ -n "$expect_fail" ]; then
+  for session in "${sessions[@]}"; do
+    case $expect_fail in
+      setup|hold) pattern="^flat: FAIL $expect_fail WNS" ;;
+      unconstrained) pattern="^flat: FAIL [0-9]+ unconstrained" ;;
+    esac
+    if ! grep -q -E "$pattern" "$out/$session.log"; then
+      echo "flat: $session did not fail $expect_fail on the bad input"
+      exit 1
+    fi
+  done
+  echo "flat: every session failed $expect_fail on the bad input, as it must"
+  exit 0
+fi
+
+if [ $failures -ne 0 ]; then
+  echo "flat: FAIL, $failures of ${#sessions[@]} sessions"
+  exit 1
+fi
+echo "flat: PASS, ${#sessions[@]} sessions"
