@@ -43,12 +43,13 @@ $(BUILD)/part/synth.v: $(BUILD)/part/synth.key
 	cp $(ORFS_RESULTS)/rdet_part/base/1_2_yosys.v $@
 	LEVEL=part $(OPENROAD) flow/synth_report.tcl | tee $(BUILD)/part/synth_report.txt
 
-PART_VIEWS := $(wildcard $(BUILD)/part/views/rdet_part.lef $(BUILD)/part/views/rdet_part_slow.lib)
-$(BUILD)/top/synth.key: $(TOP_SOURCES) flow/synth.tcl flow/top.mk constraints/rdet_top_func.sdc $(PART_VIEWS) FORCE
+# The top's synthesis needs the partition's views only as a black box, so their content is not in its key
+PART_VIEW_LEF := $(BUILD)/part/views/rdet_part.lef
+$(BUILD)/top/synth.key: $(TOP_SOURCES) flow/synth.tcl flow/top.mk constraints/rdet_top_func.sdc FORCE | $(PART_VIEW_LEF)
 	$(call key,$(TOP_SOURCES))
 $(BUILD)/top/synth.v: $(BUILD)/top/synth.key
 	$(ORFS) DESIGN_CONFIG=$(PROJECT)/flow/top.mk TOP_SOURCES="$(abspath $(TOP_SOURCES))" \
-	  $(if $(PART_VIEWS),PART_LEF=$(abspath $(word 1,$(PART_VIEWS))) PART_LIB=$(abspath $(word 2,$(PART_VIEWS)))) \
+	  PART_LEF=$(abspath $(PART_VIEW_LEF)) PART_LIB=$(abspath $(BUILD)/part/views/rdet_part_slow.lib) \
 	  do-yosys-canonicalize do-yosys
 	cp $(ORFS_RESULTS)/rdet_top/base/1_2_yosys.v $@
 	LEVEL=top $(OPENROAD) flow/synth_report.tcl | tee $(BUILD)/top/synth_report.txt
@@ -58,13 +59,14 @@ part-synth: $(BUILD)/part/synth.v
 top-synth: $(BUILD)/top/synth.v
 
 # OpenROAD stages, each keyed on its inputs
-# $(1) level, $(2) stage, $(3) script, $(4) upstream database or netlist
+# $(1) level, $(2) stage, $(3) script, $(4) upstream database or netlist, $(5) corners loaded
 define stage
 $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constraints/rdet_$(1)_func.sdc FORCE
-	$$(call key,$(1) $(2))
+	$$(call key,$(strip $(1) $(2) $(5)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
-	LEVEL=$(1) $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	LEVEL=$(1) CORNERS="$(if $(5),$(5),slow)" $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 endef
+REPAIR_CORNERS := slow fast
 
 $(eval $(call stage,part,floorplan,flow/floorplan_part.tcl,$(BUILD)/part/synth.v))
 $(eval $(call stage,part,scan,flow/scan.tcl,$(BUILD)/part/floorplan.odb))
@@ -100,12 +102,28 @@ check-floorplan-fault: $(BUILD)/part/place.odb
 	  echo "check-floorplan-fault: the check passed on a bad input"; exit 1; fi
 	@echo "check-floorplan-fault: the check failed on the bad input, as it must"
 
-# Partition views, one corner a session
-$(BUILD)/part/views.key: $(BUILD)/part/place.odb flow/abstract.tcl flow/common.tcl constraints/rdet_part_func.sdc FORCE
-	$(call key,part views)
+# Clock trees, global and detailed routing, and the GDS
+$(eval $(call stage,part,cts,flow/cts.tcl,$(BUILD)/part/place.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,part,grt,flow/grt.tcl,$(BUILD)/part/cts.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,part,route,flow/route.tcl,$(BUILD)/part/grt.odb))
+$(BUILD)/part/final.gds: $(BUILD)/part/route.odb flow/gds.sh
+	LEVEL=part flow/gds.sh 2>&1 | tee $(BUILD)/part/gds.log
+
+.PHONY: part-cts part-grt part-route part-gds
+part-cts: $(BUILD)/part/cts.odb
+part-grt: $(BUILD)/part/grt.odb
+part-route: $(BUILD)/part/route.odb
+part-gds: $(BUILD)/part/final.gds
+
+# Partition views, one corner a session, from the routed database and its extracted parasitics
+# VIEW_SOURCE=place gives early views from the placed database, for trying the top's floorplan.
+VIEW_SOURCE ?= route
+$(BUILD)/part/views.key: $(BUILD)/part/$(VIEW_SOURCE).odb flow/abstract.tcl flow/common.tcl constraints/rdet_part_func.sdc FORCE
+	$(call key,part views $(VIEW_SOURCE))
 $(BUILD)/part/views/rdet_part.lef: $(BUILD)/part/views.key
 	for corner in slow typ fast; do \
-	  LEVEL=part CORNER=$$corner $(OPENROAD) flow/abstract.tcl 2>&1 | tee $(BUILD)/part/views_$$corner.log || exit 1; \
+	  LEVEL=part CORNER=$$corner VIEW_SOURCE=$(VIEW_SOURCE) $(OPENROAD) flow/abstract.tcl 2>&1 \
+	    | tee $(BUILD)/part/views_$$corner.log || exit 1; \
 	done
 
 .PHONY: part-views
@@ -168,3 +186,16 @@ ci-function:
 ci-early: $(BUILD)/part/place.odb $(BUILD)/part/views/rdet_part.lef $(BUILD)/top/synth.v
 	signoff run signoff/rdet_part.toml --early $(BUILD)/part/place.odb --out $(CI_OUT)/part-early
 	signoff run signoff/rdet_top.toml --early $(BUILD)/top/synth.v --out $(CI_OUT)/top-early
+
+# Top clock trees, routing and GDS
+$(eval $(call stage,top,cts,flow/cts.tcl,$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl,$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
+$(BUILD)/top/final.gds: $(BUILD)/top/route.odb $(BUILD)/part/final.gds flow/gds.sh
+	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
+
+.PHONY: top-cts top-grt top-route top-gds
+top-cts: $(BUILD)/top/cts.odb
+top-grt: $(BUILD)/top/grt.odb
+top-route: $(BUILD)/top/route.odb
+top-gds: $(BUILD)/top/final.gds

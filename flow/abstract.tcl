@@ -1,7 +1,8 @@
-# Partition views for the top
+# Partition views for the top: one corner a session
 
 source flow/common.tcl
-read_db $build/place.odb
+set source $::env(VIEW_SOURCE)
+read_db $build/$source.odb
 file mkdir $build/views
 
 # Write the layout view once
@@ -12,7 +13,16 @@ if {$corner eq "slow"} {
 # Write this corner's timing view
 # The SDC leaves the clock port undriven here, so that no arc counts the driver in.
 set ::block_views 1
+if {$source ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+if {$source eq "route"} {
+  # Routed: extracted parasitics, also written for flat timing of the whole design
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  write_spef $build/views/rdet_part_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name rdet_part_$corner -cell_name rdet_part $build/views/rdet_part_$corner.lib

@@ -12,21 +12,41 @@ foreach macro $sram_macros {
   read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# Read one corner's Liberty
-# A session holds one corner, so that a block's views and port budgets never mix corners.
+# Read the corners' Liberty
+# A session holds one corner (CORNER), so that a block's views and port budgets never mix corners; the
+# repair stages after the clock tree load the slow and fast corners together (CORNERS), for setup and hold.
+set corner_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set sram_suffixes {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set corner_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner_suffix.lib
-foreach macro $sram_macros {
-  read_liberty $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
+set corners [list $corner]
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  set corner [lindex $corners 0]
+}
+set corner_suffix [dict get $corner_suffixes $corner]
+proc read_corner_libs {corner args} {
+  global kit sram_macros corner_suffixes sram_suffixes level
+  read_liberty {*}$args $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_suffixes $corner].lib
+  foreach macro $sram_macros {
+    read_liberty {*}$args $kit/sg13g2_sram/lib/${macro}_[dict get $sram_suffixes $corner].lib
+  }
+  if {$level eq "top"} {
+    read_liberty {*}$args build/flow/part/views/rdet_part_$corner.lib
+  }
+}
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  foreach c $corners {
+    read_corner_libs $c -corner $c
+  }
+} else {
+  read_corner_libs $corner
 }
 
-# Read the hardened partition's views at the top
+# Read the hardened partition's layout view at the top
 if {$level eq "top"} {
   read_lef build/flow/part/views/rdet_part.lef
-  read_liberty build/flow/part/views/rdet_part_$corner.lib
 }

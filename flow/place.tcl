@@ -11,10 +11,12 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# Repair slew, load and fanout
-# Free test_mode meanwhile, so that its net to the clock muxes, root gates and partitions is buffered too.
+# Buffer the ports, then repair slew, load and fanout
+# Free test_mode meanwhile, so that its port gets a buffer and its net to the clock muxes, root gates and
+# partitions is buffered too. The margins leave room for the antenna diodes that routing adds.
 unset_case_analysis [get_ports test_mode]
-repair_design
+buffer_ports
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports test_mode]
 report_design_area
 

@@ -37,5 +37,24 @@ set scan_exclude {u_tap.* *.first_reg}
 set grid_pin_layer TopMetal2
 
 # Placement
+set slew_margin 20
+set cap_margin 20
 set place_density 0.55
 set dont_use_cells {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# Clock tree and repair
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set setup_margin 0.05
+set hold_margin 0.08
+
+# Global routing: crowding Metal2 slows the detailed router
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Clock roots: the tree builder leaves the partitions' insertion delay to the flow
+set cts_options {-no_insertion_delay}
+set clock_root_buffer sg13g2_buf_8
+set clock_delay_buffer sg13g2_buf_2

@@ -4,7 +4,8 @@ design = "designs/rdet_part.json"
 
 [files]
 synth = "build/flow/part/synth.v"
-odb = "build/flow/part/place.odb"
+odb = "build/flow/part/route.odb"
+gds = "build/flow/part/final.gds"
 
 # Modes
 [[mode]]
@@ -56,3 +57,9 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Reserved event bits
+[[allow]]
+what = "constant_output"
+names = ["evt_kind[1]", "evt_data[30]"]
+reason = "the partition sends only descriptor and PRI events, so event kind bit 1 is always 0, and event data bit 30 is reserved as 0 in both event formats"

@@ -4,7 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/top/synth.v"
-odb = "build/flow/top/place.odb"
+odb = "build/flow/top/route.odb"
+gds = "build/flow/top/final.gds"
 
 # Modes
 [[mode]]
@@ -42,4 +43,5 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "rdet_part"
 lef = "build/flow/part/views/rdet_part.lef"
+gds = "build/flow/part/final.gds"
 lib = { slow = "build/flow/part/views/rdet_part_slow.lib", typical = "build/flow/part/views/rdet_part_typ.lib", fast = "build/flow/part/views/rdet_part_fast.lib" }
