@@ -168,9 +168,9 @@ module rdet_tb;
   end
 
   initial begin
-    rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
-    trst_n = 1'b0;
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
+    trst_n = 1'b1;
     bist_hold = 1'b0;
     bist_window = 1'b0;
     reset_epoch = 0;
@@ -184,6 +184,12 @@ module rdet_tb;
     ready_host_at_start = 1'b0;
     back_to_back_rounds = 8;
     idle_cycles = 0;
+
+    // Assert the resets just after time zero, so that asynchronous resets act from any start state
+    #1;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
+    trst_n = 1'b0;
   end
 
   // Watchdog
