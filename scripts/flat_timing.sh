@@ -13,8 +13,8 @@ usage: scripts/flat_timing.sh [options]
   --part-netlist FILE    partition netlist, module rdet_part (default build/signoff/rdet_part/layout/final.v)
   --top-db FILE          write the top netlist from this database instead
   --part-db FILE         write the partition netlist from this database instead
-  --top-spef PATTERN     top parasitics, CORNER replaced by the corner, or none
-  --part-spef PATTERN    partition parasitics, read once for each partition, or none
+  --top-spef PATTERN     top parasitics, CORNER replaced by the corner, none, or extract (with --top-db)
+  --part-spef PATTERN    partition parasitics, read once for each partition, none, or extract (with --part-db)
   --placed               both netlists from build/flow/{top,part}/place.odb, no parasitics
   --clocks KIND          ideal or propagated (default propagated with both parasitics, else ideal)
   --modes LIST           default "func shift mbist"
@@ -72,26 +72,34 @@ for tool in sta openroad; do
 done
 mkdir -p "$out"
 
-# Write netlists from databases, read-only
+# Write netlists, and parasitics where asked, from databases, read-only
+# One extraction serves both corners, as in the flow's own views.
 write_netlist() {
-  local database=$1 netlist=$2
+  local database=$1 netlist=$2 spef=$3
   [ -f "$database" ] || { echo "flat: no database $database"; exit 1; }
-  echo "flat: writing $netlist from $database"
-  if ! DATABASE=$database NETLIST=$netlist openroad -no_init -exit -threads 1 \
-      <(printf 'read_db $::env(DATABASE)\nwrite_verilog $::env(NETLIST)\n') > "$netlist.log" 2>&1 \
-      || [ ! -s "$netlist" ]; then
+  echo "flat: writing $netlist${spef:+ and $spef} from $database"
+  if ! DATABASE=$database NETLIST=$netlist SPEF=$spef openroad -no_init -exit -threads 4 \
+      "$repo/scripts/flat_timing.tcl" > "$netlist.log" 2>&1 || [ ! -s "$netlist" ]; then
     tail -5 "$netlist.log"
-    echo "flat: writing $netlist failed"
+    echo "flat: writing from $database failed"
     exit 1
   fi
 }
 if [ -n "$top_db" ]; then
   top_netlist=$out/rdet_top.v
-  write_netlist "$top_db" "$top_netlist"
+  spef=""
+  [ "$top_spef" = extract ] && top_spef=$out/rdet_top.spef && spef=$top_spef
+  write_netlist "$top_db" "$top_netlist" "$spef"
 fi
 if [ -n "$part_db" ]; then
   part_netlist=$out/rdet_part.v
-  write_netlist "$part_db" "$part_netlist"
+  spef=""
+  [ "$part_spef" = extract ] && part_spef=$out/rdet_part.spef && spef=$part_spef
+  write_netlist "$part_db" "$part_netlist" "$spef"
+fi
+if [ "$top_spef" = extract ] || [ "$part_spef" = extract ]; then
+  echo "flat: extract needs the level's database (--top-db, --part-db)"
+  exit 1
 fi
 
 # Check every input before the first session

@@ -1,5 +1,18 @@
 # Flat timing of the top and its partitions
 
+# Write a database's netlist and parasitics, when the shell script asks
+if {[info exists ::env(DATABASE)] && [info commands read_db] ne ""} {
+  read_db $::env(DATABASE)
+  write_verilog $::env(NETLIST)
+  if {$::env(SPEF) ne ""} {
+    read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+    write_spef $::env(SPEF)
+  }
+  exit 0
+}
+
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_netlist $::env(FLAT_TOP_NETLIST)
