@@ -83,3 +83,232 @@ Views
 ``make`` builds each level from the committed files. The partition's LEF and its
 Liberty views (slow, typical and fast, each written in an OpenROAD session with only that
 corner loaded) are written under ``build/flow/part/views/``.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, with the partition as a black box at the top. The
+flat run links the top's netlist with the partition's own netlist in all four places,
+reads the top's parasitics and the partition's (once for each of ``u_part0`` to
+``u_part3``) and reads the top's SDC of one mode. Every mode is timed at two corners,
+one corner a session:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Corner
+     - Cells
+     - Memories
+   * - slow
+     - 1.08 V, 125 C
+     - 1.08 V, 125 C
+   * - fast
+     - 1.32 V, -40 C
+     - 1.32 V, -55 C (the kit has no -40 C view)
+
+Run it from the project's root::
+
+   scripts/flat_timing.sh
+
+By default it reads the sign-off outputs ``build/signoff/rdet_{top,part}/layout/final.v``
+and ``build/signoff/rdet_{top,part}/parasitics/CORNER.spef``. You can name other files
+with ``--top-netlist``, ``--part-netlist``, ``--top-spef`` and ``--part-spef`` (CORNER in
+a SPEF name is replaced by the corner, and ``none`` reads no parasitics), or write a
+netlist from a database with ``--top-db`` and ``--part-db``, where ``extract`` in place of
+a SPEF name extracts that database's parasitics once for both corners. ``--placed``
+takes both netlists from the placed databases and reads no parasitics. Clocks are propagated when
+both levels' parasitics are read and ideal otherwise, because an unrouted level has no
+clock tree to propagate through.
+
+A session fails on negative setup or hold slack, on any unconstrained endpoint, on an
+STA error, on a constraint or parasitic that names an object missing from the netlist,
+and on a missing input. Each session prints the worst setup and hold paths through the
+partitions' pins, with the level at each end, and the full report of the worst one. Logs
+are written under ``build/sta/flat/`` unless you give ``--out``. To see the check fail on
+a bad input, run::
+
+   scripts/flat_timing.sh --placed --modes func --corners slow \
+     --sdc tests/faults/flat_setup_uncertainty.sdc --expect-fail setup --out build/sta/flat_fault
+
+The table gives the figures in ns from commit 6b66e07. The placed run is
+``scripts/flat_timing.sh --placed``. The mixed run takes the placed top without
+parasitics and the routed partition with its own extraction::
+
+   scripts/flat_timing.sh --top-db build/flow/top/place.odb --top-spef none \
+     --part-db build/flow/part/route.odb --part-spef extract
+
+Clocks are ideal in both runs. The routed partition database predates the clock tree and
+routing stages as committed, so the mixed figures are preliminary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 18 18
+
+   * - Run
+     - Corner
+     - Setup WNS
+     - Hold WNS
+     - Hold TNS (func)
+     - Unconstrained (func, mbist)
+   * - placed
+     - slow
+     - +1.031
+     - -0.601
+     - -308.5
+     - 10
+   * - placed
+     - fast
+     - +1.301
+     - -0.256
+     - -130.1
+     - 10
+   * - mixed
+     - slow
+     - +0.516
+     - -0.601
+     - -86.8
+     - 10
+   * - mixed
+     - fast
+     - +1.301
+     - -0.256
+     - -37.6
+     - 10
+
+Every session of both runs fails. The worst setup path in every mode is ``tdo``, launched
+on the falling edge of ``tck`` against its 22 ns budget, except in the mixed run's
+``func`` and ``mbist`` at the slow corner, where a filter engine path inside the routed
+partition leaves +0.516 ns. The worst path through a partition's pins has +4.669 ns of
+setup slack (``part_frm_valid`` into the peak selector) and +0.715 ns of hold slack (the
+configuration read data back to the top), both in the mixed run at the slow corner. The
+worst hold path is the report queue's data input at the top, which has had no hold
+repair before its clock tree. The ten unconstrained endpoints in ``func`` and ``mbist``
+are the scan inputs of the first flop of each chain. A scan input has a maximum delay and
+no hold check, and no clocked path reaches its first flop while ``scan_en`` is 0. The
+top's own timing with the partitions as black boxes shows the same ten (two flops and
+eight partition pins), so the top's constraints must be changed before this check can
+pass. Note that the top's ``mbist`` SDC holds the BIST select only at the top's macros,
+so the partitions' macros are timed on both their functional and their BIST ports. Note
+also that the mixed run used one extraction for both corners.
+
+Physical figures
+----------------
+
+``scripts/physical_report.tcl`` measures one level's database and prints a table of
+figures. It opens ``build/flow/part/route.odb``, or ``build/flow/top/route.odb`` with
+``LEVEL=top``, and you can give another database with ``-db``::
+
+   LEVEL=part openroad -no_init -exit scripts/physical_report.tcl
+   openroad -no_init -exit -db build/flow/top/place.odb scripts/physical_report.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - Figure
+     - Measured as
+     - Limit
+   * - Partition utilization
+     - Standard cells, antenna cells and macros over the core, fillers left out
+     - 52% to 56% (54% target)
+   * - Channel between partitions
+     - Gap between the outlines of two facing partitions at the top
+     - at most 30 um
+   * - Insertion delay and skew
+     - Earliest and latest network latency of each clock at register and memory clock
+       pins, clocks propagated, slow corner
+     - reported only
+
+The gap that holds the core's centre line is the spine, which carries the top's logic,
+so it is reported and not held to the channel limit. A routed database is extracted and
+a placed one is estimated from placement. A figure fails where it breaks its limit, and
+the skew fails as unmeasured on a database without a clock tree. To see the check fail
+on a bad input, which moves ``u_part1`` 10 um north in the loaded copy, run::
+
+   PHYSICAL_FAULT=tests/faults/physical_channel_wide.tcl \
+     PHYSICAL_EXPECT_FAIL="channel u_part0 to u_part1" \
+     openroad -no_init -exit -db build/flow/top/place.odb scripts/physical_report.tcl
+
+The table gives the figures from commit 8c4ce85, with the commands above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Database
+     - Figures
+     - Verdict
+   * - ``build/flow/part/route.odb``
+     - utilization 54.4%, ``clk_core`` insertion 1.250 to 2.089 ns, skew 0.839 ns
+     - pass
+   * - ``build/flow/part/place.odb``
+     - utilization 50.6%, no clock tree
+     - fail
+   * - ``build/flow/top/place.odb``
+     - channels 26.46 um and 26.46 um, spine 499.20 um, no clock tree
+     - fail
+
+The earliest clock pin of the routed partition is the descriptor memory's, so its skew
+includes the memories, which the clock tree stage hangs on the register tree's leaves.
+The top has no clock tree yet, and its skew is not measured.
+
+Memory enables
+--------------
+
+Every macro wrapper raises a port's memory enable (``A_MEN``, ``B_MEN``) only in a cycle
+in which that port reads or writes. ``tests/sram_enable/run.sh`` checks this on the
+bench. It builds the bench in Verilator with a monitor bound to every port of each macro
+type, runs the ``workload``, ``partial``, ``idle`` and ``mbist`` runs with the design
+file's plusargs, and counts for each macro port the clock edges, the functional and BIST
+enables, and the idle enables. An idle enable is a clock edge at which ``MEN`` is high
+with ``WEN`` and ``REN`` both low, in the functional set or the BIST set. Both sets are
+checked whatever the BIST select holds. The check fails on an idle enable, on a failing
+bench run, when a run reports other than the 14 ports of the ten macros, and when a port
+is never enabled in functional use or by its BIST engine.
+
+Edges are counted on each macro's own clock pin, so the gated partition clocks give fewer
+cycles than the top's. The Verilator build uses simple models of ``sg13g2_slgcp_1`` and
+``sg13g2_mux2_2``, because the kit's cell models take their inputs through timing-check
+delays that Verilator does not drive. To see the check fail on a bad input, which holds
+the single-port wrapper's enable high, run::
+
+   tests/sram_enable/run.sh --patch tests/faults/sram_enable_always_on.patch --tests idle --expect-fail
+
+The four runs of ``tests/sram_enable/run.sh`` on the RTL and bench of commit 6afddc2
+found no idle enable in 1,460,511 enable cycles. The build and the four runs took 44 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 17 17 18
+
+   * - Macro
+     - Port
+     - Enables
+     - BIST enables
+     - Idle enables
+   * - Descriptors, ``u_part0`` to ``u_part3``
+     - A
+     - 28,462 to 62,844
+     - 82,006
+     - 0
+   * - Histogram, ``u_part0`` to ``u_part3``
+     - A
+     - 14,701 to 39,993
+     - 30,720
+     - 0
+   * - Histogram, ``u_part0`` to ``u_part3``
+     - B
+     - 19,521 to 44,813
+     - 30,860
+     - 0
+   * - Dwell record
+     - A
+     - 333,876
+     - 82,007
+     - 0
+   * - Report queue
+     - A
+     - 245
+     - 30,859
+     - 0
