@@ -147,7 +147,7 @@ module rdet_reg_host
   always @(posedge clk_reg) begin
     cycle++;
 
-    if (reg_ack === 1'b1) begin
+    if (outputs_judged && reg_ack === 1'b1) begin
       if (last_ack)
         fail("reg_ack high for two cycles");
       if (core_down_at_edge)

@@ -122,7 +122,7 @@ module rdet_report_monitor
   // Check the stream rules and take beats
   always @(posedge clk_core) begin
     if (!rst_core_n || bist_hold) begin
-      if (rpt_tvalid !== 1'b0)
+      if (outputs_judged && rpt_tvalid !== 1'b0)
         fail(rst_core_n ? "rpt_tvalid high during BIST" : "rpt_tvalid high in a core reset");
       last_valid = 1'b0;
     end else begin
@@ -156,7 +156,7 @@ module rdet_report_monitor
   always @(negedge rst_core_n) begin
     last_valid = 1'b0;
     #0.1;
-    if (rpt_tvalid !== 1'b0)
+    if (outputs_judged && rpt_tvalid !== 1'b0)
       fail("rpt_tvalid not low at once in a core reset");
   end
 

@@ -190,6 +190,10 @@ module rdet_tb;
     rst_core_n = 1'b0;
     rst_reg_n = 1'b0;
     trst_n = 1'b0;
+
+    // Judge outputs once every domain has seen clock edges in reset
+    repeat (3) @(posedge clk_reg);
+    outputs_judged = 1'b1;
   end
 
   // Watchdog

@@ -80,6 +80,9 @@ package rdet_tb_pkg;
 
   int unsigned failures;
 
+  // Outputs are judged once the first reset has acted, since a reset that starts low sees no edge
+  bit outputs_judged;
+
   // Report one mismatch
   function automatic void fail(string reason);
     failures++;
