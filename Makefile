@@ -106,18 +106,20 @@ check-floorplan-fault: $(BUILD)/part/place.odb
 $(eval $(call stage,part,cts,flow/cts.tcl,$(BUILD)/part/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,grt,flow/grt.tcl,$(BUILD)/part/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,route,flow/route.tcl,$(BUILD)/part/grt.odb))
-$(BUILD)/part/final.gds: $(BUILD)/part/route.odb flow/gds.sh
+$(eval $(call stage,part,eco,flow/eco.tcl,$(BUILD)/part/route.odb))
+$(BUILD)/part/final.gds: $(BUILD)/part/eco.odb flow/gds.sh
 	LEVEL=part flow/gds.sh 2>&1 | tee $(BUILD)/part/gds.log
 
-.PHONY: part-cts part-grt part-route part-gds
+.PHONY: part-cts part-grt part-route part-eco part-gds
+part-eco: $(BUILD)/part/eco.odb
 part-cts: $(BUILD)/part/cts.odb
 part-grt: $(BUILD)/part/grt.odb
 part-route: $(BUILD)/part/route.odb
 part-gds: $(BUILD)/part/final.gds
 
-# Partition views, one corner a session, from the routed database and its extracted parasitics
+# Partition views, one corner a session, from the final database and its extracted parasitics
 # VIEW_SOURCE=place gives early views from the placed database, for trying the top's floorplan.
-VIEW_SOURCE ?= route
+VIEW_SOURCE ?= eco
 $(BUILD)/part/views.key: $(BUILD)/part/$(VIEW_SOURCE).odb flow/abstract.tcl flow/common.tcl constraints/rdet_part_func.sdc FORCE
 	$(call key,part views $(VIEW_SOURCE))
 $(BUILD)/part/views/rdet_part.lef: $(BUILD)/part/views.key
@@ -188,13 +190,15 @@ ci-early: $(BUILD)/part/place.odb $(BUILD)/part/views/rdet_part.lef $(BUILD)/top
 	signoff run signoff/rdet_top.toml --early $(BUILD)/top/synth.v --out $(CI_OUT)/top-early
 
 # Top clock trees, routing and GDS
-$(eval $(call stage,top,cts,flow/cts.tcl,$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl,$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl,$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
-$(BUILD)/top/final.gds: $(BUILD)/top/route.odb $(BUILD)/part/final.gds flow/gds.sh
+$(eval $(call stage,top,eco,flow/eco.tcl,$(BUILD)/top/route.odb))
+$(BUILD)/top/final.gds: $(BUILD)/top/eco.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 
-.PHONY: top-cts top-grt top-route top-gds
+.PHONY: top-cts top-grt top-route top-eco top-gds
+top-eco: $(BUILD)/top/eco.odb
 top-cts: $(BUILD)/top/cts.odb
 top-grt: $(BUILD)/top/grt.odb
 top-route: $(BUILD)/top/route.odb

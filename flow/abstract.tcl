@@ -18,9 +18,9 @@ if {$source ne "place"} {
 }
 read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-if {$source eq "route"} {
+if {$source ne "place"} {
   # Routed: extracted parasitics, also written for flat timing of the whole design
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
   write_spef $build/views/rdet_part_$corner.spef
 } else {
   estimate_parasitics -placement

@@ -133,3 +133,126 @@ proc delay_clock_root {root pins target} {
   puts [format "clock: %d buffers behind %s, mean arrival %.3f ns against %.3f ns" $count [$root getName] \
     [mean_arrival $pins] $target]
 }
+
+# Clock pins of the registers that a gate clocks, through buffers and further gates
+proc gated_register_pins {gate} {
+  return [register_clock_pins [[$gate findITerm GCLK] getNet]]
+}
+
+# Split a tree below a root into branches: each clock gate, and each leaf net's own registers
+proc clock_branches {net} {
+  set branches {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      lappend branches [list $iterm [gated_register_pins $inst]]
+    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend branches {*}[clock_branches [$out getNet]]
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers]} {
+    set pins {}
+    foreach iterm $registers {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    lappend branches [list $registers $pins]
+  }
+  return $branches
+}
+
+# Put a chain of delay buffers in front of some clock pins on one net
+proc delay_clock_pins {iterms count name} {
+  set block [ord::get_db_block]
+  set net [[lindex $iterms 0] getNet]
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set previous $net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block [clock_master $::clock_delay_buffer] "${name}_$index"]
+    set out [odb::dbNet_create $block "${name}_${index}_net"]
+    $out setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm X] connect $out
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set previous $out
+  }
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+}
+
+# Delay the early branches of the top's tree towards a late percentile of the branches' mean arrivals
+# The tree builder balances a gate's input against free registers, so registers behind a gate arrive later
+# by the gate and its own tree. Two passes, the first with a long guess of a buffer's delay, reach the target
+# from below.
+proc balance_clock_branches {root percentile} {
+  set net [[$root findITerm X] getNet]
+  set chain 0
+  foreach pass {0 1} {
+    set branches [clock_branches $net]
+    set means {}
+    foreach branch $branches {
+      lappend means [mean_arrival [lindex $branch 1]]
+    }
+    set sorted [lsort -real $means]
+    set target [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    set stage [expr {$pass == 0 ? $::clock_delay_guess : $::clock_delay_stage}]
+    set added 0
+    foreach branch $branches mean $means {
+      set count [expr {int(($target - $mean) / $stage)}]
+      if {$count > 0} {
+        delay_clock_pins [lindex $branch 0] $count "clock_balance_$chain"
+        incr chain
+        incr added $count
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "clock: pass %d, %d branches from %.3f to %.3f ns, target %.3f ns, %d buffers added" $pass \
+      [llength $branches] [lindex $sorted 0] [lindex $sorted end] $target $added]
+  }
+}
+
+# Balance the top's registers against the partitions' registers, then the TAP's registers against the muxed tree
+proc balance_top_clocks {} {
+  global top_clock_root partition_clock_root tap_clock_root clock_balance_percentile
+  set view [open build/flow/part/views/rdet_part_slow.lib]
+  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] match insertion
+  close $view
+  set block [ord::get_db_block]
+  set partition_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rdet_part"} {
+      lappend partition_pins [$inst getName]/clk_core
+    }
+  }
+  balance_clock_branches $top_clock_root $clock_balance_percentile
+  set partition_arrival [mean_arrival $partition_pins]
+  puts [format "clock: partition pins at %.3f ns, insertion delay %.3f ns" $partition_arrival $insertion]
+  set top_pins [register_clock_pins [[$top_clock_root findITerm X] getNet]]
+  set top_arrival [mean_arrival $top_pins]
+  if {$top_arrival < $partition_arrival + $insertion} {
+    delay_clock_root $top_clock_root $top_pins [expr {$partition_arrival + $insertion}]
+  } else {
+    delay_clock_root $partition_clock_root $partition_pins [expr {$top_arrival - $insertion}]
+  }
+
+  # In shift the muxed tree starts at the mux's tck input, so the TAP's target moves by the inputs' difference
+  set core_input u_core_clock_mux.u_cell/A0
+  set tck_input u_core_clock_mux.u_cell/A1
+  set shift_arrival [expr {[mean_arrival $top_pins] - [mean_arrival [list $core_input]] + [mean_arrival [list $tck_input]]}]
+  set tap_pins [register_clock_pins [[$tap_clock_root findITerm X] getNet]]
+  delay_clock_root $tap_clock_root $tap_pins $shift_arrival
+  detailed_placement
+}

@@ -103,35 +103,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 
-# Balance the top's registers against the partitions' registers, then the TAP's registers against the muxed tree
+# Balance the top's clock roots
 if {$level eq "top"} {
-  set view [open build/flow/part/views/rdet_part_slow.lib]
-  regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] match insertion
-  close $view
-  set block [ord::get_db_block]
-  set partition_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "rdet_part"} {
-      lappend partition_pins [$inst getName]/clk_core
-    }
-  }
-  set partition_arrival [mean_arrival $partition_pins]
-  puts [format "clock: partition pins at %.3f ns, insertion delay %.3f ns" $partition_arrival $insertion]
-  set top_pins [register_clock_pins [[$top_clock_root findITerm X] getNet]]
-  set top_arrival [mean_arrival $top_pins]
-  if {$top_arrival < $partition_arrival + $insertion} {
-    delay_clock_root $top_clock_root $top_pins [expr {$partition_arrival + $insertion}]
-  } else {
-    delay_clock_root $partition_clock_root $partition_pins [expr {$top_arrival - $insertion}]
-  }
-
-  # In shift the muxed tree starts at the mux's tck input, so the TAP's target moves by the inputs' difference
-  set core_input u_core_clock_mux.u_cell/A0
-  set tck_input u_core_clock_mux.u_cell/A1
-  set shift_arrival [expr {[mean_arrival $top_pins] - [mean_arrival [list $core_input]] + [mean_arrival [list $tck_input]]}]
-  set tap_pins [register_clock_pins [[$tap_clock_root findITerm X] getNet]]
-  delay_clock_root $tap_clock_root $tap_pins $shift_arrival
-  detailed_placement
+  balance_top_clocks
 }
 
 # Time the built tree: the SDC propagates clocks once the tree is built

@@ -58,3 +58,6 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set cts_options {-no_insertion_delay}
 set clock_root_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
+set clock_balance_percentile 0.9
+set clock_delay_guess 0.15
+set clock_delay_stage 0.09

@@ -4,7 +4,7 @@ design = "designs/rdet_part.json"
 
 [files]
 synth = "build/flow/part/synth.v"
-odb = "build/flow/part/route.odb"
+odb = "build/flow/part/eco.odb"
 gds = "build/flow/part/final.gds"
 
 # Modes
