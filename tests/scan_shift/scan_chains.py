@@ -491,8 +491,12 @@ def command_fault(arguments):
             print('fault: %s has no %s line' % (arguments.fault, key))
             return 1
 
+    levels = {'part': PART_MODULE, 'top': TOP_MODULE}
+    if settings['level'] not in levels:
+        print('fault: level must be part or top, not %r' % settings['level'])
+        return 1
     top, part = load_design(arguments.top, arguments.part)
-    level = {'part': PART_MODULE, 'top': TOP_MODULE}[settings['level']]
+    level = levels[settings['level']]
     module = part if level == PART_MODULE else top
     chain = int(settings['chain'])
     link = int(settings['link'])
@@ -739,7 +743,7 @@ def command_check(arguments):
         return 'tail'
 
     filled = max([entry['length'] or 0 for entry in trace['chains']])
-    failures = 0
+    failed = set()
     for entry in trace['chains']:
         chain = entry['chain']
         column = TOP_CHAINS - 1 - chain
@@ -760,18 +764,18 @@ def command_check(arguments):
             unknown = sum(1 for value in seen[filled:] if value not in '01')
             print('%s no traced length (%s), marker delay %s, %d of the %d samples after sample %d unknown' % (
                 label % 'FAIL', entry['error'], measured, unknown, cycles - filled, filled))
-            failures += 1
+            failed.add(chain)
             continue
         if length == 0:
             print('%s length 0' % (label % 'FAIL'))
-            failures += 1
+            failed.add(chain)
             continue
         if measured is not None and measured != length or ones_start is not None and measured is None:
             falling = len(entry['falling'])
             print('%s traced length %d, marker delay %s%s' % (
                 label % 'FAIL', length, measured,
                 ', %d falling-edge flop%s on the chain' % (falling, 's' if falling > 1 else '') if falling else ''))
-            failures += 1
+            failed.add(chain)
 
         # Compare every bit that has passed the whole chain
         unknown = []
@@ -794,13 +798,13 @@ def command_check(arguments):
                 label % 'FAIL', length, detail, len(unknown), len(wrong),
                 ', '.join('%s %d' % (name, counts[name]) for name in names), first, seen[first],
                 sent[first - length]))
-            failures += 1
+            failed.add(chain)
         elif measured is None or measured == length:
             print('%s length %d, %s%s%s' % (
                 label % 'pass', length, detail, ', marker delay %d' % measured if measured is not None else '',
                 ', inverted' if parity else ''))
-    if failures:
-        print('%s: %d of %d chains failed' % (arguments.label, failures, TOP_CHAINS))
+    if failed:
+        print('%s: %d of %d chains failed' % (arguments.label, len(failed), TOP_CHAINS))
         return 1
     print('%s: all %d chains passed' % (arguments.label, TOP_CHAINS))
     return 0
