@@ -312,3 +312,164 @@ found no idle enable in 1,460,511 enable cycles. The build and the four runs too
      - 245
      - 30,859
      - 0
+
+Scan shift simulation
+---------------------
+
+``tests/scan_shift/run.sh`` shifts all ten scan chains at the top of the flat gate-level
+design, which is the top's netlist with the partition's netlist as ``rdet_part`` in all
+four places. By default it reads the routed netlists ``build/flow/top/final.v`` and
+``build/flow/part/final.v``. You can give two other netlists (the top's first), or write
+both from the flow's databases of one stage::
+
+   tests/scan_shift/run.sh --from-db place
+
+The chains are first traced through the netlists from ``scan_in[k]`` to ``scan_out[k]``,
+through buffers, inverters, scan flops, lockup latches and the partitions. A chain's
+length is the number of scan flops on it. The trace fails when a path breaks, forks or
+loops, or when a scan flop of either level is on no chain, and it names every scan flop
+that is clocked on the falling edge.
+
+All ten chains are then shifted together with ``test_mode``, ``scan_en``, ``rst_core_n``,
+``rst_reg_n`` and ``trst_n`` held at 1 and ``clk_core`` and ``clk_reg`` held at 0, so
+``tck`` clocks every register through the test clock muxes. No reset is applied, because
+the shift must not depend on one. Two simulations run side by side:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Run
+     - Simulator and cell models
+     - Netlist
+     - Bits on each chain
+   * - flush
+     - Verilator (two-state) with models written by Yosys from the kit's typical Liberty
+       and the two clock gates modelled by hand
+     - the whole design with the SRAM models, fill and antenna cells removed
+     - zeros, ones and random bits, each 2L + 16 long, then L + 16 random bits
+   * - window
+     - Icarus (four-state) with the kit's Verilog models and 1 ns on every register output
+     - only the cells that reach a scan output, with the data input of every scan flop cut
+     - L + 512 random bits
+
+L is the longest traced chain and the random bits come from seed 2024 (``--seed``). A
+chain passes when every output sampled after the chain has filled is known and equals the
+input delayed by exactly the traced length. The flush also measures the delay of the first
+one after the zeros. A chain of length 0 fails, and so does a missing file, tool or sample.
+Logs and copies of the netlists are written under ``build/scan/``.
+
+The window is cut down and kept short because Icarus is slow on this design. Even without
+the data logic it took 178 s for the 3,020 cycles of the placed run. The cut changes nothing while
+every scan enable is 1, and a flop whose scan enable is 0 takes an undriven data input, so
+it shows as unknown. The register outputs are delayed because the kit's flop models switch
+in the same time step as the clock edge, and a flop behind more zero-delay clock buffers
+would otherwise take the new bit of the flop before it.
+
+Results
+~~~~~~~
+
+The table comes from commit ef2ff8e. The placed run is ``tests/scan_shift/run.sh --from-db
+place`` on the placed databases of both levels. The mixed run takes the placed top that the
+first run wrote and the routed partition::
+
+   BUILD_DIR=build/scan/mixed tests/scan_shift/run.sh build/scan/top_place.v build/flow/part/final.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 18 30
+
+   * - Chains
+     - Scan flops
+     - Lockup latches
+     - Shift delay
+     - Result
+   * - 0, 2, 4, 6
+     - 2,158
+     - 0
+     - 2,158
+     - pass
+   * - 1, 3, 5, 7
+     - 2,159
+     - 0
+     - 2,159
+     - pass
+   * - 8
+     - 2,507
+     - 1
+     - 2,506
+     - fail
+   * - 9
+     - 2,508
+     - 1
+     - 2,508
+     - pass
+
+Both runs and both simulations give the same figures. The flat design holds 135,031 cells
+in the placed run and 144,315 in the mixed run once 715,312 fill and antenna cells are
+removed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Run
+     - Verilator build
+     - Flush
+     - Window
+     - Whole run
+   * - placed
+     - 109 s
+     - 0.6 s
+     - 178 s
+     - 187 s
+   * - mixed
+     - 120 s
+     - 0.7 s
+     - 227 s
+     - 238 s
+
+Chain 8 fails because the TAP's ``tdo`` register, which is launched on the falling edge of
+``tck``, has been made a scan flop (``tdo_reg``, flop 22 of the chain). It takes the bit of
+the rising-edge flop before it half a cycle later, so the chain shifts in one cycle fewer
+than it has flops. The specification leaves the TAP's registers out of the chains, but in
+the flat netlist this register is named after its port and the top's scan exclusion does
+not match it. With its clock pin moved to a rising-edge clock in a copy of the placed top,
+all ten chains passed in both simulations, so neither lockup latch adds a cycle.
+
+Planted faults
+~~~~~~~~~~~~~~
+
+Each fault file edits a copy of the netlists. With ``--expect-fail`` the run passes only
+when it fails in the way that the file states::
+
+   tests/scan_shift/run.sh --fault tests/faults/scan_open_link.txt --expect-fail \
+     build/scan/place/top_place.v build/scan/place/part_place.v
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Fault
+     - Edit
+     - Failure required
+   * - ``scan_open_link``
+     - the scan input of flop 1000 on the partition's chain 1 is left open
+     - unknown values on chain 1 in the window
+   * - ``scan_capture_flop``
+     - flop 700 on the partition's chain 0 has its scan enable tied low
+     - wrong bits on chain 0 in the flush
+   * - ``scan_swap_links``
+     - flops 1200 and 1201 on chain 9 swap their scan inputs
+     - a scan flop on no chain in the trace
+
+All three passed at commit ef2ff8e on the netlists that the placed run wrote. Note that
+the swapped inputs leave a working chain one flop shorter, which the simulations alone
+accept.
+
+The default run on the routed top has not been made, because ``build/flow/top/final.v``
+did not exist yet. The simulations have no delays, so they check connections and the
+order of clock edges but not shift timing, which is left to static timing in the
+``shift`` mode. Capture with ``scan_en`` at 0 is not simulated. The four-state window sees
+512 bits of each chain after it has filled, not the whole flush, and the two-state flush
+cannot show an unknown value.
