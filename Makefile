@@ -149,8 +149,10 @@ top-place: $(BUILD)/top/place.odb
 .PHONY: part-timing top-timing part-image top-image
 part-timing top-timing: %-timing: $(BUILD)/%/place.odb
 	LEVEL=$* $(OPENROAD) flow/timing.tcl 2>&1 | tee $(BUILD)/$*/timing.txt
-part-image top-image: %-image: $(BUILD)/%/place.odb
-	LEVEL=$* QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/image.tcl
+# IMAGE_STAGE names the database pictured, by default the final one
+IMAGE_STAGE ?= eco
+part-image top-image: %-image: $(BUILD)/%/$(IMAGE_STAGE).odb
+	LEVEL=$* STAGE=$(IMAGE_STAGE) QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads 2 flow/image.tcl
 
 # Early sign-off on each placed level
 .PHONY: part-early top-early
@@ -180,20 +182,25 @@ ci-own:
 	python3 model/test_model.py
 	bash tests/bist_stuck/run.sh
 	bash tests/xprop/run.sh
+	bash tests/sram_enable/run.sh
 
 ci-function:
-	signoff run signoff/rdet_top.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
-	signoff run signoff/rdet_part.toml --only lock,design,bench,mutants -j $(CI_JOBS) --out $(CI_OUT)/part
+	signoff run signoff/rdet_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/top
+	signoff run signoff/rdet_part.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_OUT)/part
 
-ci-early: $(BUILD)/part/place.odb $(BUILD)/part/views/rdet_part.lef $(BUILD)/top/synth.v
+# The top's synthesis in CI takes the partition's views from its placed database.
+ci-early: $(BUILD)/part/place.odb
+	$(MAKE) --no-print-directory VIEW_SOURCE=place part-views top-synth
 	signoff run signoff/rdet_part.toml --early $(BUILD)/part/place.odb --out $(CI_OUT)/part-early
 	signoff run signoff/rdet_top.toml --early $(BUILD)/top/synth.v --out $(CI_OUT)/top-early
 
 # Top clock trees, routing and GDS
-$(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl,$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
-$(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl,$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
+# The top's tree and repairs read the partition's timing views
+PART_VIEW_LIBS := $(BUILD)/part/views/rdet_part_slow.lib $(BUILD)/part/views/rdet_part_fast.lib
+$(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
-$(eval $(call stage,top,eco,flow/eco.tcl,$(BUILD)/top/route.odb))
+$(eval $(call stage,top,eco,flow/eco.tcl $(PART_VIEW_LIBS),$(BUILD)/top/route.odb))
 $(BUILD)/top/final.gds: $(BUILD)/top/eco.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 
@@ -203,3 +210,38 @@ top-cts: $(BUILD)/top/cts.odb
 top-grt: $(BUILD)/top/grt.odb
 top-route: $(BUILD)/top/route.odb
 top-gds: $(BUILD)/top/final.gds
+
+# Full sign-off: both levels to GDS, the sign-off command at each, then the project's own checks
+# The partition's run stays in its default folder, where the top's levels check finds it.
+.PHONY: signoff signoff-part signoff-top signoff-own
+signoff: signoff-part signoff-top signoff-own
+	@echo "signoff: all levels and own checks ran"
+
+signoff-part: $(BUILD)/part/final.gds $(BUILD)/part/views/rdet_part.lef
+	signoff run signoff/rdet_part.toml -j $(CI_JOBS)
+
+signoff-top: signoff-part $(BUILD)/top/final.gds
+	signoff run signoff/rdet_top.toml -j $(CI_JOBS)
+
+signoff-own: signoff-top
+	scripts/flat_timing.sh
+	LEVEL=part openroad -no_init -exit -threads 1 scripts/physical_report.tcl
+	LEVEL=top openroad -no_init -exit -threads 1 scripts/physical_report.tcl
+	bash tests/xprop/run.sh build/signoff/rdet_top/layout/final.v build/signoff/rdet_part/layout/final.v
+	bash tests/scan_shift/run.sh build/flow/top/final.v build/flow/part/final.v
+	bash tests/sram_enable/run.sh
+	bash tests/power/run.sh
+
+# Each own check failing on its planted fault; every command passes only when its check fails
+.PHONY: own-faults
+own-faults: $(BUILD)/part/place.odb $(BUILD)/top/place.odb
+	bash tests/xprop/run.sh --patch tests/faults/xprop_no_hist_clear.patch --expect-fail
+	bash tests/sram_enable/run.sh --patch tests/faults/sram_enable_always_on.patch --tests idle --expect-fail
+	scripts/flat_timing.sh --placed --modes func --corners slow --sdc tests/faults/flat_setup_uncertainty.sdc \
+	  --expect-fail setup --out build/sta/flat_fault
+	PHYSICAL_FAULT=tests/faults/physical_channel_wide.tcl PHYSICAL_EXPECT_FAIL="channel u_part0 to u_part1" \
+	  openroad -no_init -exit -threads 1 -db build/flow/top/place.odb scripts/physical_report.tcl
+	for fault in scan_open_link scan_capture_flop scan_swap_links; do \
+	  bash tests/scan_shift/run.sh --fault tests/faults/$$fault.txt --expect-fail --from-db place || exit 1; \
+	done
+	$(MAKE) --no-print-directory check-floorplan-fault

@@ -31,7 +31,7 @@
   "reset": {
     "port": "rst_core_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "rdet_tb",

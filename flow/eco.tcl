@@ -12,7 +12,10 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # Sign-off reads the extraction at its largest RC, so the repair margins stay on.
+# The extraction reaches timing only through a SPEF that is read back.
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+write_spef $build/eco_routed.spef
+read_spef $build/eco_routed.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -27,10 +30,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
-# Unroute every net of a new, resized or moved cell
+# Count the nets of new, resized or moved cells
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -45,17 +49,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets unrouted for the repair"
+puts "eco: [dict size $touched] nets touched by the repair"
 global_route -end_incremental -congestion_report_file $build/eco_congestion.rpt
 
+# Unroute every signal net, keeping the guides
+# The detailed router stops on off-grid pin access jogs that it reads back from a routed database
+# (DRT-1010), so the whole design is routed again along the same guides.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
 # Route the touched nets, then fill and join the supplies again
-detailed_route -output_drc $build/eco_drc.rpt -or_seed 42 -verbose 1
+set route_args [list -output_drc $build/eco_drc.rpt -or_seed 42 -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 5} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr round
+}
 check_antennas -report_file $build/eco_antennas.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement

@@ -1,5 +1,9 @@
 # Layout picture
 
 source flow/common.tcl
-read_db $build/place.odb
-save_image -resolution 2.0 $build/place.png
+set stage place
+if {[info exists ::env(STAGE)]} {
+  set stage $::env(STAGE)
+}
+read_db $build/$stage.odb
+save_image -resolution 2.0 $build/$stage.png

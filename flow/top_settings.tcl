@@ -29,9 +29,10 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 
 # Scan
-# The TAP's registers and every synchronizer's first stage stay out of the chains.
+# The TAP's registers, its falling-edge tdo register among them, and every synchronizer's first stage stay out
+# of the chains.
 set scan_chains {8 9}
-set scan_exclude {u_tap.* *.first_reg}
+set scan_exclude {u_tap.* tdo_reg *.first_reg}
 
 # Grid
 set grid_pin_layer TopMetal2
@@ -40,7 +41,8 @@ set grid_pin_layer TopMetal2
 set slew_margin 20
 set cap_margin 20
 set place_density 0.55
-set dont_use_cells {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Delay cells stay free for hold repair, since the top's gated branches leave up to a nanosecond of skew
+set dont_use_cells {sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree and repair
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -59,5 +61,5 @@ set cts_options {-no_insertion_delay}
 set clock_root_buffer sg13g2_buf_8
 set clock_delay_buffer sg13g2_buf_2
 set clock_balance_percentile 0.9
-set clock_delay_guess 0.15
-set clock_delay_stage 0.09
+set clock_delay_guess 0.10
+set clock_delay_stage 0.07
