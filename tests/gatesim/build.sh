@@ -76,7 +76,7 @@ echo "gatesim: $(wc -l < "$out/files.txt") source files, macros $(echo $macros)"
 
 # Build, unless the same sources and options made the simulator already
 flags=(--cc --exe --build --timing --trace-saif -O3 --x-assign fast --x-initial fast
-  -j "$jobs" --threads "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL
+  -j "$jobs" --threads "$threads" -CFLAGS -DNDEBUG -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL
   --prefix Vsim --top-module rdet_tb --Mdir "$out/obj")
 key=$({ verilator --version; echo "${flags[@]}"; xargs sha256sum < "$out/files.txt" | cut -d' ' -f1
   sha256sum "$here/main.cpp" | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)

@@ -24,6 +24,7 @@ int main(int argc, char** argv) {
 
     // Read the window
     const std::string saif_file = plusarg(context.get(), "saif");
+    const double ticks_per_ns = std::pow(10.0, -9 - context->timeprecision());
     uint64_t start = 0;
     uint64_t end = 0;
     if (!saif_file.empty()) {
@@ -33,7 +34,6 @@ int main(int argc, char** argv) {
             std::fprintf(stderr, "gatesim: +saif needs +saif_start_ns and +saif_end_ns\n");
             return 2;
         }
-        const double ticks_per_ns = std::pow(10.0, -9 - context->timeprecision());
         start = static_cast<uint64_t>(std::stod(start_text) * ticks_per_ns + 0.5);
         end = static_cast<uint64_t>(std::stod(end_text) * ticks_per_ns + 0.5);
         if (end <= start) {
@@ -55,7 +55,7 @@ int main(int argc, char** argv) {
         const uint64_t now = context->time();
         if (!done && !open && now >= start) {
             if (now >= end) break;
-            std::printf("gatesim: activity window opens at %.3f ns\n", now / 1000.0);
+            std::printf("gatesim: activity window opens at %.3f ns\n", now / ticks_per_ns);
             top->trace(&first, 99);
             first.open((saif_file + ".first").c_str());
             first.dump(static_cast<uint64_t>(0));
@@ -72,7 +72,7 @@ int main(int argc, char** argv) {
             window.dump(end - opened_at);
             window.close();
             done = true;
-            std::printf("gatesim: activity window closes at %.3f ns\n", end / 1000.0);
+            std::printf("gatesim: activity window closes at %.3f ns\n", end / ticks_per_ns);
         }
         context->time(next);
     }

@@ -18,6 +18,7 @@ while [ $# -gt 0 ]; do
 done
 
 # Reuse the netlists, activity and simulators of a finished run
+from=$(realpath "$from")
 if [ ! -f "$from/run.log" ] || ! grep -q '^POWER PASS' "$from/run.log"; then
   echo "faults: $from holds no passing run of tests/power/run.sh"
   exit 1
@@ -94,10 +95,10 @@ expect_fail shifted_window 'FAIL gate-level idle window .* is not the recorded' 
   --activity partial="$from/activity/partial.saif"
 
 # Opening counts cut short
-head -n 1000 "$from/gate_runs/idle.saif.first" > "$faults/truncated_first.saif"
+head -n 1000 "$from/gate_runs/idle.0.saif.first" > "$faults/truncated_first.saif"
 expect_fail truncated_trace 'saif_window: the files differ in length' -- \
-  python3 "$repo/tests/gatesim/saif_window.py" "$from/gate_runs/idle.saif" "$faults/truncated_first.saif" \
-  "$faults/truncated.saif"
+  python3 "$repo/tests/gatesim/saif_window.py" --out "$faults/truncated.saif" "$from/gate_runs/idle.0.saif" \
+  "$faults/truncated_first.saif"
 
 # The gate-level bench on the bypassed netlists, which takes a full build
 if [ $slow -eq 1 ]; then

@@ -14,6 +14,10 @@ partial_limit=0.40
 gated_limit=0.90
 annotated_limit=0.99
 
+# Simulation
+segment_ns=450000
+parallel=4
+
 # Read the options
 top=$repo/build/flow/top/final.v
 part=$repo/build/flow/part/final.v
@@ -102,8 +106,8 @@ sta -no_init -no_splash -threads 1 -exit "$here/gating.tcl" > "$out/gating.log" 
 status=$?
 grep '^gating:' "$out/gating.log"
 result=$(grep '^RESULT ' "$out/gating.log" | tail -1)
-if [ $status -ne 0 ] || [ -z "$result" ] || grep -q '^Error' "$out/gating.log"; then
-  grep -E '^(Error|gating:)' "$out/gating.log" | tail -5
+if [ $status -ne 0 ] || [ -z "$result" ] || grep -q -E '^(Error|Warning)' "$out/gating.log"; then
+  grep -E '^(Error|Warning|gating:)' "$out/gating.log" | tail -5
   fail "gating count did not finish, see $out/gating.log"
 else
   gating_share=$(python3 - "$result" "$gated_limit" <<'EOF'
@@ -179,30 +183,58 @@ if [ ${#simulate[@]} -ne 0 ]; then
   start=$SECONDS
   "$gatesim/build.sh" --top "$top" --part "$part" --out "$builds/gate" || { fail "gate-level build failed"; finish; }
   echo "power: gate-level build took $((SECONDS - start)) s"
+  # Split each window into segments traced by separate runs, at most four at once, because tracing
+  # takes most of a run's time. The segments' activity is summed afterwards.
   start=$SECONDS
   mkdir -p "$out/gate_runs"
-  jobs=()
+  rm -f "$out"/gate_runs/*
+  runs=()
   for name in "${simulate[@]}"; do
-    "$builds/gate/obj/Vsim" +test=$name +case_dir="$repo/tests/cases" +saif="$out/gate_runs/$name.saif" \
-      +saif_start_ns=${window_start[$name]} +saif_end_ns=${window_end[$name]} \
-      > "$out/gate_runs/$name.log" 2>&1 &
-    jobs+=($!)
+    from_ns=${window_start[$name]}
+    to_ns=${window_end[$name]}
+    count=$(( (to_ns - from_ns + segment_ns - 1) / segment_ns ))
+    for ((k = 0; k < count; k++)); do
+      runs+=("$name $k $((from_ns + (to_ns - from_ns) * k / count)) $((from_ns + (to_ns - from_ns) * (k + 1) / count))")
+    done
   done
-  wait "${jobs[@]}"
+  pids=()
+  for run in "${runs[@]}"; do
+    read -r name k from_ns to_ns <<< "$run"
+    while [ ${#pids[@]} -ge $parallel ]; do
+      wait -n "${pids[@]}"
+      alive=()
+      for pid in "${pids[@]}"; do
+        kill -0 "$pid" 2> /dev/null && alive+=("$pid")
+      done
+      pids=("${alive[@]}")
+    done
+    echo "power: simulating $name segment $k, $from_ns to $to_ns ns"
+    "$builds/gate/obj/Vsim" +test=$name +case_dir="$repo/tests/cases" +saif="$out/gate_runs/$name.$k.saif" \
+      +saif_start_ns=$from_ns +saif_end_ns=$to_ns > "$out/gate_runs/$name.$k.log" 2>&1 &
+    pids+=($!)
+  done
+  wait "${pids[@]}"
   echo "power: gate-level runs took $((SECONDS - start)) s"
+
+  # Check each run and sum its window's segments
   for name in "${simulate[@]}"; do
-    log=$out/gate_runs/$name.log
-    grep -E '^(gatesim:|rdet_tb:|FIGURE|BENCH)' "$log" | sed "s/^/   $name: /"
-    grep -q '^BENCH PASS' "$log" || { fail "gate-level bench $name did not pass, see $log"; continue; }
-    grep -q '^gatesim: activity window closes' "$log" || { fail "no activity window closed in $name"; continue; }
-    simulated_start=$(sed -n "s/^FIGURE ${name}_start_ns \([0-9]*\)$/\1/p" "$log" | tail -1)
-    simulated_end=$(sed -n "s/^FIGURE ${name}_end_ns \([0-9]*\)$/\1/p" "$log" | tail -1)
-    if [ "$simulated_start" != "${window_start[$name]}" ] || [ "$simulated_end" != "${window_end[$name]}" ]; then
-      fail "gate-level $name window $simulated_start to $simulated_end ns is not the recorded ${window_start[$name]} to ${window_end[$name]} ns"
-      continue
-    fi
-    python3 "$gatesim/saif_window.py" --names "$builds/gate/netlist/instances.json" "$out/gate_runs/$name.saif" \
-      "$out/gate_runs/$name.saif.first" "$out/activity/$name.saif" || fail "activity of $name not written"
+    traces=()
+    for log in "$out/gate_runs/$name".*.log; do
+      trace=${log%.log}.saif
+      grep -E '^(gatesim:|FIGURE|BENCH)' "$log" | sed "s/^/   $(basename "$log" .log): /"
+      grep -q '^BENCH PASS' "$log" || { fail "gate-level bench $name did not pass, see $log"; continue; }
+      grep -q '^gatesim: activity window closes' "$log" || { fail "no activity window closed in $log"; continue; }
+      simulated_start=$(sed -n "s/^FIGURE ${name}_start_ns \([0-9]*\)$/\1/p" "$log" | tail -1)
+      simulated_end=$(sed -n "s/^FIGURE ${name}_end_ns \([0-9]*\)$/\1/p" "$log" | tail -1)
+      if [ "$simulated_start" != "${window_start[$name]}" ] || [ "$simulated_end" != "${window_end[$name]}" ]; then
+        fail "gate-level $name window $simulated_start to $simulated_end ns is not the recorded ${window_start[$name]} to ${window_end[$name]} ns"
+        continue
+      fi
+      traces+=("$trace" "$trace.first")
+    done
+    [ ${#traces[@]} -ne 0 ] || continue
+    python3 "$gatesim/saif_window.py" --names "$builds/gate/netlist/instances.json" --out "$out/activity/$name.saif" \
+      "${traces[@]}" || fail "activity of $name not written"
   done
   [ ${#failures[@]} -eq 0 ] || finish
 fi
@@ -228,8 +260,8 @@ for name in "${windows[@]}"; do
   log=$out/power_$name.log
   grep '^power:' "$log"
   result=$(grep '^RESULT ' "$log" | tail -1)
-  if [ -z "$result" ] || grep -q '^Error' "$log"; then
-    grep -E '^Error' "$log" | head -5
+  if [ -z "$result" ] || grep -q -E '^(Error|Warning)' "$log"; then
+    grep -E '^(Error|Warning)' "$log" | head -5
     fail "power of $name not reported, see $log"
     continue
   fi
