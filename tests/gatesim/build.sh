@@ -77,7 +77,7 @@ echo "gatesim: $(wc -l < "$out/files.txt") source files, macros $(echo $macros)"
 # Build, unless the same sources and options made the simulator already
 flags=(--cc --exe --build --timing --trace-saif -O3 --x-assign fast --x-initial fast
   -j "$jobs" --threads "$threads" -CFLAGS -DNDEBUG -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -DFUNCTIONAL
-  --prefix Vsim --top-module rdet_tb --Mdir "$out/obj")
+  --prefix Vsim --top-module rdet_tb)
 key=$({ verilator --version; echo "${flags[@]}"; xargs sha256sum < "$out/files.txt" | cut -d' ' -f1
   sha256sum "$here/main.cpp" | cut -d' ' -f1; } | sha256sum | cut -d' ' -f1)
 if [ -x "$out/obj/Vsim" ] && [ "$(cat "$out/key" 2>/dev/null)" = "$key" ]; then
@@ -87,7 +87,7 @@ fi
 rm -f "$out/key"
 echo "gatesim: building $out/obj/Vsim with $jobs jobs and $threads model threads"
 start=$SECONDS
-if ! verilator "${flags[@]}" -f "$out/files.txt" "$here/main.cpp" > "$out/build.log" 2>&1; then
+if ! verilator "${flags[@]}" --Mdir "$out/obj" -f "$out/files.txt" "$here/main.cpp" > "$out/build.log" 2>&1; then
   grep -E '%Error|error:' "$out/build.log" | head -20
   echo "gatesim: build failed, see $out/build.log"
   exit 1

@@ -18,7 +18,7 @@ while [ $# -gt 0 ]; do
 done
 
 # Reuse the netlists, activity and simulators of a finished run
-from=$(realpath "$from")
+from=$(cd "$from" 2> /dev/null && pwd) || { echo "faults: no run folder"; exit 1; }
 if [ ! -f "$from/run.log" ] || ! grep -q '^POWER PASS' "$from/run.log"; then
   echo "faults: $from holds no passing run of tests/power/run.sh"
   exit 1
