@@ -36,22 +36,14 @@ if {[llength $partitions] != 4} {
   puts "power: [llength $partitions] partitions in the top, not 4"
   exit 1
 }
+# Read each level's parasitics, and estimate the wire load of any level without them from the kit's
+# wire-load selection by area
 set have_top_spef [expr {[info exists ::env(TOP_SPEF)] && $::env(TOP_SPEF) ne ""}]
 set have_part_spef [expr {[info exists ::env(PART_SPEF)] && $::env(PART_SPEF) ne ""}]
-if {$have_top_spef != $have_part_spef} {
-  puts "power: give SPEF for both levels or for neither"
-  exit 1
-}
-if {$have_top_spef} {
-  read_spef $::env(TOP_SPEF)
-  foreach partition $partitions {
-    read_spef -path [get_full_name $partition] $::env(PART_SPEF)
-  }
-  puts "power: wire load from SPEF $::env(TOP_SPEF) and $::env(PART_SPEF)"
-} else {
+if {!$have_top_spef || !$have_part_spef} {
   # Select by the cell area of one partition, the largest block whose nets are placed together.
   set area 0.0
-  foreach cell [get_cells u_part0/* -filter "ref_name =~ sg13g2_*"] {
+  foreach cell [get_cells u_part0/* -filter "ref_name =~ sg13g2_* && ref_name !~ sg13g2_fill* && ref_name !~ sg13g2_decap*"] {
     set area [expr {$area + [get_property [get_lib_cells -of_objects $cell] area]}]
   }
   set model ""
@@ -69,7 +61,21 @@ if {$have_top_spef} {
   }
   set_wire_load_mode top
   set_wire_load_model -name $model
-  puts [format "power: no SPEF, wire load estimated from wire-load model %s (partition cell area %.0f um2)" \
+}
+if {$have_top_spef} {
+  read_spef $::env(TOP_SPEF)
+  puts "power: wire load of the top's nets from SPEF $::env(TOP_SPEF)"
+} else {
+  puts [format "power: no SPEF for the top, its wire load estimated from wire-load model %s (partition cell area %.0f um2)" \
+          $model $area]
+}
+if {$have_part_spef} {
+  foreach partition $partitions {
+    read_spef -path [get_full_name $partition] $::env(PART_SPEF)
+  }
+  puts "power: wire load of the partitions' nets from SPEF $::env(PART_SPEF)"
+} else {
+  puts [format "power: no SPEF for the partitions, their wire load estimated from wire-load model %s (cell area %.0f um2)" \
           $model $area]
 }
 

@@ -5,7 +5,7 @@ set -uo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 gatesim=$repo/tests/gatesim
-usage="usage: $0 [--top NETLIST] [--part NETLIST] [--top-spef SPEF --part-spef SPEF] [--out DIR]
+usage="usage: $0 [--top NETLIST] [--part NETLIST] [--top-spef SPEF] [--part-spef SPEF] [--out DIR]
        [--activity WINDOW=SAIF]... [--windows FILE] [--scope SCOPE] [--builds DIR] [--gating-only]"
 
 # Limits
@@ -74,9 +74,6 @@ done
 for name in ${!given[@]}; do
   [[ " ${windows[*]} " == *" $name "* ]] || fail "no window named $name"
 done
-if { [ -n "$top_spef" ] && [ -z "$part_spef" ]; } || { [ -z "$top_spef" ] && [ -n "$part_spef" ]; }; then
-  fail "give SPEF for both levels or for neither"
-fi
 [ ${#failures[@]} -eq 0 ] || finish
 top=$(realpath "$top")
 part=$(realpath "$part")
