@@ -50,7 +50,7 @@ fail() {
   echo "power: FAIL $*"
   failures+=("$*")
 }
-less() {
+below() {
   python3 -c 'import sys; sys.exit(0 if float(sys.argv[1]) < float(sys.argv[2]) else 1)' "$1" "$2"
 }
 finish() {
@@ -122,7 +122,7 @@ EOF
 )
   flat_share=$(echo "$gating_share" | head -1)
   echo "power: gating took $((SECONDS - start)) s"
-  if less "$flat_share" $gated_limit; then
+  if below "$flat_share" $gated_limit; then
     fail "flops behind a clock gate, flat: $flat_share, under $gated_limit"
   fi
   while read -r _ level count; do
@@ -166,14 +166,16 @@ if [ ${#simulate[@]} -ne 0 ]; then
     done
     echo "power: RTL windows took $((SECONDS - start)) s"
   fi
+  found=0
   for name in "${simulate[@]}"; do
     if [ -z "${window_start[$name]}" ] || [ -z "${window_end[$name]}" ]; then
       fail "no window for $name"
     else
       echo "power: $name window ${window_start[$name]} to ${window_end[$name]} ns"
+      found=$((found + 1))
     fi
   done
-  [ ${#failures[@]} -eq 0 ] || finish
+  [ $found -eq ${#simulate[@]} ] || finish
 
   # Simulate each window on the flat gate-level design, recording its activity
   echo "== gate-level simulation"
@@ -214,6 +216,7 @@ if [ ${#simulate[@]} -ne 0 ]; then
   echo "power: gate-level runs took $((SECONDS - start)) s"
 
   # Check each run and sum its window's segments
+  written=0
   for name in "${simulate[@]}"; do
     traces=()
     for log in "$out/gate_runs/$name".*.log; do
@@ -229,11 +232,15 @@ if [ ${#simulate[@]} -ne 0 ]; then
       fi
       traces+=("$trace" "$trace.first")
     done
-    [ ${#traces[@]} -ne 0 ] || continue
-    python3 "$gatesim/saif_window.py" --names "$builds/gate/netlist/instances.json" --out "$out/activity/$name.saif" \
-      "${traces[@]}" || fail "activity of $name not written"
+    [ ${#traces[@]} -eq $((2 * $(ls "$out/gate_runs/$name".*.log | wc -l))) ] || continue
+    if python3 "$gatesim/saif_window.py" --names "$builds/gate/netlist/instances.json" \
+        --out "$out/activity/$name.saif" "${traces[@]}"; then
+      written=$((written + 1))
+    else
+      fail "activity of $name not written"
+    fi
   done
-  [ ${#failures[@]} -eq 0 ] || finish
+  [ $written -eq ${#simulate[@]} ] || finish
 fi
 for name in ${!given[@]}; do
   cp "${given[$name]}" "$out/activity/$name.saif"
@@ -267,7 +274,7 @@ for name in "${windows[@]}"; do
   unannotated=$(echo "$result" | sed -n 's/.* unannotated=\([0-9]*\).*/\1/p')
   annotated_share[$name]=$(python3 -c "print(f'{$annotated / max(1, $annotated + $unannotated):.4f}')")
   echo "power: $name activity annotates $annotated of $((annotated + unannotated)) pins (${annotated_share[$name]})"
-  if less "${annotated_share[$name]}" $annotated_limit; then
+  if below "${annotated_share[$name]}" $annotated_limit; then
     fail "$name activity annotates ${annotated_share[$name]} of the pins, under $annotated_limit"
   fi
 done
@@ -282,7 +289,7 @@ for pair in "idle $idle_limit" "partial $partial_limit"; do
   printf 'power: %-8s %.4f mW against full load %.4f mW, ratio %s (limit %s)\n' "$name" \
     "$(python3 -c "print(${standard[$name]} * 1e3)")" "$(python3 -c "print(${standard[workload]} * 1e3)")" \
     "$ratio" "$limit"
-  if less "$limit" "$ratio"; then
+  if below "$limit" "$ratio"; then
     fail "$name power is $ratio of full load, over $limit"
   fi
 done
