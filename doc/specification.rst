@@ -275,6 +275,48 @@ after. Inside both levels, registers with a common enable share a clock gate mad
 synthesis with ``scan_en`` as its test enable, so that at least 90% of flops sit
 behind a gate.
 
+Clock trees
+-----------
+
+Each level's tree is built by OpenROAD's tree builder from its clock pin, in clusters of
+at most 8 sinks, since the cells' fanout limit of 8 binds the tree too. The macros' clock
+pins are taken off the builder's macro tree and hung on the nearest leaf of the register
+tree with room, so that a macro is clocked with the registers that feed it.
+
+At the top, the test clock mux's output drives three root buffers of its own before the
+tree is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Root buffer
+     - Loads
+   * - ``partition_clock_root``
+     - The four root gates, and through them the partitions' clock pins
+   * - ``top_clock_root``
+     - Every other register, clock gate and macro of the top
+   * - ``tap_clock_root``
+     - The registers on ``tck`` (the TAP's and the synchronizers' in that domain), while
+       the test clock muxes take ``tck`` from the port
+
+Once the tree is built, three delays are set at the slow corner by chains of
+``sg13g2_buf_2`` after a root buffer.
+
+- Registers behind a clock gate arrive later than free ones by the gate and its own
+  tree. Every branch of the top's tree (each gate's registers, and each leaf's free
+  registers) whose mean arrival lies below the 90th percentile of the branches is
+  delayed towards it.
+- The earlier of ``partition_clock_root`` and ``top_clock_root`` is then delayed, so that
+  the partitions' registers, behind the insertion delay in their timing view, and the
+  top's registers are clocked together on average.
+- ``tap_clock_root`` is delayed to the latency that the muxed tree has from the ``tck``
+  input of the mux, so that in ``shift`` the registers at the ``tck`` ports (the TAP's,
+  and the scan chains' ends behind the mux) lie within the sign-off skew of their mean.
+
+Hold is then repaired at the slow and fast corners with a margin of 0.08 ns, with the
+delay cells free at the top, where up to 1 ns of skew is left between gated branches.
+
 Test
 ----
 
@@ -331,6 +373,28 @@ The partition's core is derived from its synthesis. The cells take 407,000 um2, 
 flops add 14.5 um2 for each of 4,317 flops and the clock tree and timing repair add
 about 17.5%, which gives 552,000 um2. With the two macros (246,370 um2) the core at 54%
 utilization is 1.478 mm2, set as 1,409.28 x 1,047.06 um (die 1,428.48 x 1,062.18 um).
+
+The routed partition of run 04 measures 556,752 um2 of cells (30,799 placed cells, fill
+left out) and 246,369 um2 of macros, 54.4% of that core. At exactly 54% the same cells
+give the outline below, on the site grid and at the same aspect. The difference is under
+1% of the area, so the core stays as set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Outline at 54%
+     - Size (um)
+     - Area (um2)
+   * - Partition core
+     - 1,415.04 x 1,050.84
+     - 1,486,981
+   * - Partition die
+     - 1,434.24 x 1,065.96
+     - 1,528,842
+   * - Top die
+     - 3,386.88 x 2,233.98 (aspect 1.52)
+     - 7,566,222
 
 .. list-table::
    :header-rows: 1

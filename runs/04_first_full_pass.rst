@@ -1,0 +1,91 @@
+Run 04: first full pass to GDS and sign-off
+============================================
+
+Both levels were taken from synthesis to GDS with the stages in ``flow/``: clock trees,
+setup and hold repair at the slow and fast corners, global routing with antenna repair,
+detailed routing, a repair on the routed database with extracted parasitics, filler cells
+and a merged GDS. The partition ran with 8 threads at commit 436032d, and ``signoff run
+signoff/rdet_part.toml`` was run on it without ``--only``. The top ran on the
+partition's views from that database.
+
+.. image:: images/part_route.png
+
+Partition
+---------
+
+The partition passes every sign-off check but two. Setup and hold are met in every mode
+at the three corners, and DRC (main and extra rules), LVS, antennas, the grid and IR drop
+pass on the GDS.
+
+::
+
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  rtl          3 of 6 items passed
+           fail registers: 177 of 4324 registers' next states differ from the RTL
+   OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed, 2440 s
+   ERROR record       runs/signoff.csv has no row for rdet_part
+   SIGNOFF FAIL rdet_part (not signed off): 26 passed; failed: rtl, record; open: mutants
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells, cell area
+     - 30,799 cells, 556,752 um2
+   * - Utilization (cells and macros over the core)
+     - 54.4% of 1,409.28 x 1,047.06 um
+   * - Setup slack, slow corner, ``func``
+     - +0.160 ns
+   * - Hold slack, fast corner
+     - +0.079 ns
+   * - Clock latency and skew
+     - 2.27 ns, 0.39 ns
+   * - Wire length, vias
+     - 1,819,818 um, 230,930
+   * - Power, full load, typical corner
+     - 16.83 mW (clock 6.55 mW)
+   * - Static IR drop
+     - 0.056% (0.67 mV), limit 0.8%
+   * - Router and DRC markers
+     - 0 and 0
+
+Three faults were found and fixed on the way to this run.
+
+- The first sign-off run failed slew on 13 pins (up to 3.05 ns against 2.507 ns) although
+  the repair at global routing had found none. The flow's layer resistances and
+  capacitances read the long enable nets to clock gates far from their logic about 40%
+  light, and the repair on the routed database timed its extraction at zero wire load,
+  since OpenROAD's extraction reaches timing only through a SPEF that is read back. The
+  repair now reads its SPEF back, and found and fixed 4 slew violations, after which the
+  partition passed electrical with 28 of 28 items.
+- Hold at the fast corner failed by 0.03 ns on ``evt_credit``, because the clock tree stage
+  had loaded the slow corner only. Repair after the tree and at global routing now loads
+  both.
+- 76 ports met logic without a buffer. The placement stage now buffers the ports.
+
+The ``rtl`` check fails on register correspondence, not on function: ``equiv`` passes
+and the gate-level bench passes. Synthesis re-encoded the BIST engine's state and phase,
+merged the PRI fitter's frame time and dwell count with equal registers elsewhere, and
+dropped constant tap-sum bits, so 52 RTL registers have no partner and the next states
+of the registers they feed differ. The fix is in the RTL (one register for each equal
+pair) and in the synthesis settings (no state re-encoding), and is the next work.
+
+Top
+---
+
+The top's first clock tree gave up to 5.6 ns of latency and 3 ns of skew and ran hold
+repair out of buffers (``RSZ-0060`` after 4,955 buffers). The tree builder balanced the
+partitions' insertion delay from their views against the top's registers, and clocked
+registers behind a gate about 1 ns (slow corner) after free ones. The top now splits its
+clock into three root buffers and balances them after the tree (see Clock trees in the
+specification), and delay cells are free for hold repair at the top. Hold repair then
+needed 1,438 buffers, and the tree stage ended at +0.05 ns setup and +0.08 ns hold.
+
+The first stitch put the TAP's falling-edge ``tdo`` register into chain 8, which then
+shifted in one cycle less than its length, as the scan shift simulation found. It is
+now left out of the chains.
