@@ -68,25 +68,25 @@ later added S1 and S2.
        and 1 has.
      - Only the 27 JTAG and scan nets use the channel. The register port's pins sit at
        the south end of the west edge and its nets run in a 60 um core margin.
-     - Top global route without overflow (not yet run). The channels are 26.46 um in
-       the placed top.
+     - Top global route of run 04 without overflow, and the top routed. The channels are
+       26.46 um.
    * - R8
      - high
      - The root gate's enable flop loads scan data in ``shift``, so the partitions' chains
        shift only while a 1 passes through it.
      - Root gates are ``sg13g2_slgcp_1`` with their test enable on ``test_mode``. Local
        gates take ``scan_en``.
-     - Scan shift simulation through every chain with all-zeros, all-ones and random
-       patterns (not yet written). Reset flops are bypassed in test mode so that a shift
-       never resets a domain.
+     - ``tests/scan_shift`` flushes every chain with all-zeros, all-ones and random
+       patterns. All ten passed on the routed netlists of run 04. Reset flops are
+       bypassed in test mode so that a shift never resets a domain.
    * - R9
      - medium
      - In ``shift`` the TAP's registers on raw ``tck`` and the chain ends behind the test
        mux and tree differ by about 2 ns, past the port-register skew limit.
      - The TAP's ``tck`` branch is delayed after clock tree synthesis to the muxed tree's
        latency.
-     - Sign-off timing in ``shift`` and the skew report of the ``tck`` port registers
-       (not yet run, as the clock trees are not built).
+     - Sign-off timing in ``shift`` and the skew of the ``tck`` port registers (sign-off
+       ``clocks``), run 04.
    * - S1
      - medium
      - A steady emitter that switches on leaves 16 words of A and 16 zeros in the record.

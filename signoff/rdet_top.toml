@@ -45,3 +45,9 @@ name = "rdet_part"
 lef = "build/flow/part/views/rdet_part.lef"
 gds = "build/flow/part/final.gds"
 lib = { slow = "build/flow/part/views/rdet_part_slow.lib", typical = "build/flow/part/views/rdet_part_typ.lib", fast = "build/flow/part/views/rdet_part_fast.lib" }
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1, reset tied high) inserted by the flow where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
