@@ -89,3 +89,53 @@ needed 1,438 buffers, and the tree stage ended at +0.05 ns setup and +0.08 ns ho
 The first stitch put the TAP's falling-edge ``tdo`` register into chain 8, which then
 shifted in one cycle less than its length, as the scan shift simulation found. It is
 now left out of the chains.
+
+The top was routed from the files of commit 436032d with the stages of the partition, diodes beside the
+partitions' pins, and the same repair on its routed database, and ``signoff run
+signoff/rdet_top.toml --record`` was started on it. Global routing had no overflow, so
+the 29.9% of placement tiles that the placer's estimate had flagged in the spine (run 02)
+did not stand. Detailed routing ended with no marker after five antenna rounds.
+
+.. image:: images/top_route.png
+
+::
+
+   PASS  structure    7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        15 of 15 items passed
+   PASS  antenna      1 of 1 items passed
+   FAIL  crossings    2 of 4 items passed
+           fail unlisted/func: 1045 crossings with no [[crossing]] entry
+   FAIL  electrical   16 of 28 items passed
+           fail slew/func/slow_1p08V_125C: 12 pins over; worst cfg_wdata[21]_reg/D 2.566 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 5 pins over; worst fanout14005/X 401.8 fF (at most 300)
+   FAIL  slack        52 of 60 items passed
+           fail setup/func/slow_1p08V_125C: -0.42269 ns, chan_enable_set[13]_reg/Q to _25827_/GATE; 20 of 11225 endpoints miss
+           fail hold/shift/slow_1p08V_125C: -2.634 ns, u_bridge.req_toggle_reg/Q to u_bridge.u_core_half.u_req_sync.first_reg/D; 326 endpoints miss
+           fail output_hold/shift/slow_1p08V_125C: -1.5152 ns, reg_rdata[23]_reg/Q to reg_rdata[23]; 34 of 110 endpoints miss
+
+Hold in ``func`` and ``mbist`` is met at every corner. The misses, and what they call for:
+
+- Crossings: the register bridge, the configuration master and the BIST status cross
+  between ``clk_core``, ``clk_reg`` and ``tck`` as the specification describes, but the
+  configuration names none of them yet. Each scheme needs its ``[[crossing]]`` entry.
+- Shift hold: in ``shift`` every tree runs on ``tck``, and the ``clk_reg`` tree is about
+  2.6 ns (slow corner) shorter than the core tree behind the mux. Registers outside the
+  chains (the synchronizers' first stages) and the register port's outputs then miss
+  hold. The ``clk_reg`` root needs the same balancing as the TAP's.
+- Electrical and setup: the antenna diodes that the routed repair adds come after its
+  load repair, and leave five repair buffers over their 300 fF limit and twelve pins
+  over the slew limit. Setup misses by up to 0.42 ns on enables of clock gates far from
+  their logic. The repair must run again after the antenna rounds.
+
+Flat timing of the routed top (before its routed repair) with the routed partition, by
+``scripts/flat_timing.sh``, missed setup by 1.18 ns at the slow corner and hold by
+0.02 ns at the fast one. The worst path lies inside partition 0. Its root gate, an
+``sg13g2_slgcp_1`` 200 um from the partition's clock pin, drives 0.19 pF with a slew of
+1.22 ns, where the partition's view assumes a ``sg13g2_buf_4``. The root gates must stand
+beside the pins with a clock buffer after them. The ten scan inputs' first flops count as
+unconstrained endpoints there in ``func`` and ``mbist``.
+
+The scan shift simulation passed on all ten chains (2,158 to 2,507 flops, zeros, ones
+and random data, four-state window) on the routed partition and the top's routed netlist
+before its routed repair, which changed no chain.

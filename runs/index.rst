@@ -2,9 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Figures are at the slow corner
-(1.08 V, 125 C) in ``func`` with placement parasitics and ideal clocks, unless the record
-says otherwise. Hold, overflow after global routing and DRC need a routed database and
-are not available yet.
+(1.08 V, 125 C) in ``func``. Runs 01 and 02 use placement parasitics and ideal clocks;
+run 04 gives sign-off's figures on the extracted, routed design.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +16,7 @@ are not available yet.
      - WNS (ns)
      - TNS (ns)
      - Hold
-     - Placement overflow
+     - Overflow
      - DRC
      - Area
    * - 01
@@ -51,4 +50,26 @@ are not available yet.
      - not run
      - 7.42 mm2 core
 
-Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`.
+   * - 04
+     - 436032d
+     - ``rdet_part``
+     - GDS, sign-off
+     - +0.160
+     - 0.00
+     - +0.079 (fast)
+     - 0 (global route)
+     - 0
+     - 54.4% of 1.476 mm2
+   * - 04
+     - 436032d
+     - ``rdet_top``
+     - GDS, sign-off
+     - -0.423
+     - -3.81
+     - -2.634 (shift), met in func
+     - 0 (global route)
+     - not finished
+     - 7.51 mm2 die
+
+Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
+:doc:`04_first_full_pass`.
