@@ -100,6 +100,10 @@ expect_fail truncated_trace 'saif_window: the files differ in length' -- \
   python3 "$repo/tests/gatesim/saif_window.py" --out "$faults/truncated.saif" "$from/gate_runs/idle.0.saif" \
   "$faults/truncated_first.saif"
 
+# A Liberty cell that gets no simulation model
+expect_fail cell_without_function 'cells: no model for: fault_buf' -- \
+  "$repo/tests/gatesim/cells.sh" "$faults/cells.v" "$repo/tests/faults/power_cell_without_function.lib"
+
 # The gate-level bench on the bypassed netlists, which takes a full build
 if [ $slow -eq 1 ]; then
   expect_fail bypassed_gates_bench 'FAIL gate-level bench [a-z]+ did not pass' -- \
