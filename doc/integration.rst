@@ -196,7 +196,7 @@ Physical figures
 ----------------
 
 ``scripts/physical_report.tcl`` measures one level's database and prints a table of
-figures. It opens ``build/flow/part/route.odb``, or ``build/flow/top/route.odb`` with
+figures. It opens ``build/flow/part/eco.odb``, or ``build/flow/top/eco.odb`` with
 ``LEVEL=top``, and you can give another database with ``-db``::
 
    LEVEL=part openroad -no_init -exit scripts/physical_report.tcl
@@ -230,7 +230,8 @@ on a bad input, which moves ``u_part1`` 10 um north in the loaded copy, run::
      PHYSICAL_EXPECT_FAIL="channel u_part0 to u_part1" \
      openroad -no_init -exit -db build/flow/top/place.odb scripts/physical_report.tcl
 
-The table gives the figures from commit 8c4ce85, with the commands above.
+The table gives the figures of run 04, on the final databases (``eco.odb``) of both
+levels, with the commands above.
 
 .. list-table::
    :header-rows: 1
@@ -239,19 +240,18 @@ The table gives the figures from commit 8c4ce85, with the commands above.
    * - Database
      - Figures
      - Verdict
-   * - ``build/flow/part/route.odb``
-     - utilization 54.4%, ``clk_core`` insertion 1.250 to 2.089 ns, skew 0.839 ns
+   * - ``build/flow/part/eco.odb``
+     - utilization 54.4%, ``clk_core`` insertion 1.462 to 2.574 ns, skew 1.112 ns
      - pass
-   * - ``build/flow/part/place.odb``
-     - utilization 50.6%, no clock tree
-     - fail
-   * - ``build/flow/top/place.odb``
-     - channels 26.46 um and 26.46 um, spine 499.20 um, no clock tree
-     - fail
+   * - ``build/flow/top/eco.odb``
+     - channels 26.46 um and 26.46 um, spine 499.20 um, ``clk_core`` insertion 2.076 to
+       5.303 ns (skew 3.227 ns), ``clk_reg`` 0.910 to 1.616 ns, ``tck`` 4.066 to 5.529 ns
+     - pass
 
 The earliest clock pin of the routed partition is the descriptor memory's, so its skew
 includes the memories, which the clock tree stage hangs on the register tree's leaves.
-The top has no clock tree yet, and its skew is not measured.
+At the top the earliest ``clk_core`` pins are the partitions' clock pins, which are
+clocked ahead of the top's registers by the partitions' insertion delay.
 
 Memory enables
 --------------

@@ -170,7 +170,12 @@ foreach net [$block getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+  # The extraction reaches timing only through a SPEF that is read back
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  set spef [file join $::env(TMPDIR) physical_[pid].spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
   set parasitics "extracted"
 } else {
   estimate_parasitics -placement
