@@ -102,6 +102,10 @@ did not stand. Detailed routing ended with no marker after five antenna rounds.
 
    PASS  structure    7 of 7 items passed
    PASS  equiv        6 of 6 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          12 of 12 items passed
    PASS  bench        15 of 15 items passed
    PASS  antenna      1 of 1 items passed
    FAIL  crossings    2 of 4 items passed
@@ -113,8 +117,15 @@ did not stand. Detailed routing ended with no marker after five antenna rounds.
            fail setup/func/slow_1p08V_125C: -0.42269 ns, chan_enable_set[13]_reg/Q to _25827_/GATE; 20 of 11225 endpoints miss
            fail hold/shift/slow_1p08V_125C: -2.634 ns, u_bridge.req_toggle_reg/Q to u_bridge.u_core_half.u_req_sync.first_reg/D; 326 endpoints miss
            fail output_hold/shift/slow_1p08V_125C: -1.5152 ns, reg_rdata[23]_reg/Q to reg_rdata[23]; 34 of 110 endpoints miss
+   FAIL  clocks       22 of 27 items passed
+           fail slew/func/typ_1p20V_25C: 209.11 ps (at most 150), part_frm_data[159]_reg/CLK; 26 of 5104 pins over
+           fail port_skew/shift/slow_1p08V_125C/tck: 3.3793 ns (at most 1.5), reg_ack_reg/CLK at 1.479, mean 4.858
 
-Hold in ``func`` and ``mbist`` is met at every corner. The misses, and what they call for:
+Hold in ``func`` and ``mbist`` is met at every corner. The gate-level bench, BIST of
+all ten macros through the TAP included, passes on the final netlist. The static IR drop
+is 0.09% with each rail fed over all its TopMetal2 pin shapes, not yet over the six taps
+of the specification. ``drc``, ``mutants`` and ``rtl`` had not reported when this record
+was written. The misses, and what they call for:
 
 - Crossings: the register bridge, the configuration master and the BIST status cross
   between ``clk_core``, ``clk_reg`` and ``tck`` as the specification describes, but the
@@ -122,7 +133,10 @@ Hold in ``func`` and ``mbist`` is met at every corner. The misses, and what they
 - Shift hold: in ``shift`` every tree runs on ``tck``, and the ``clk_reg`` tree is about
   2.6 ns (slow corner) shorter than the core tree behind the mux. Registers outside the
   chains (the synchronizers' first stages) and the register port's outputs then miss
-  hold. The ``clk_reg`` root needs the same balancing as the TAP's.
+  hold, and the ``tck`` port registers spread 3.38 ns about their mean. The ``clk_reg``
+  root needs the same balancing as the TAP's.
+- Clock slew: 26 register clock pins see 209 ps (limit 150 ps at the typical corner) on
+  long leaves in the spine.
 - Electrical and setup: the antenna diodes that the routed repair adds come after its
   load repair, and leave five repair buffers over their 300 fF limit and twelve pins
   over the slew limit. Setup misses by up to 0.42 ns on enables of clock gates far from
