@@ -106,6 +106,8 @@ did not stand. Detailed routing ended with no marker after five antenna rounds.
    PASS  power        5 of 5 items passed
    PASS  ir           2 of 2 items passed
    PASS  lvs          12 of 12 items passed
+   PASS  rtl          6 of 6 items passed
+   OPEN  mutants      1 of 2 items passed
    PASS  bench        15 of 15 items passed
    PASS  antenna      1 of 1 items passed
    FAIL  crossings    2 of 4 items passed
@@ -124,8 +126,9 @@ did not stand. Detailed routing ended with no marker after five antenna rounds.
 Hold in ``func`` and ``mbist`` is met at every corner. The gate-level bench, BIST of
 all ten macros through the TAP included, passes on the final netlist. The static IR drop
 is 0.09% with each rail fed over all its TopMetal2 pin shapes, not yet over the six taps
-of the specification. ``drc``, ``mutants`` and ``rtl`` had not reported when this record
-was written. The misses, and what they call for:
+of the specification. The top's own logic passes register correspondence with its RTL (``rtl``),
+and its mutant bar stays open as before. ``drc`` had not reported when this record was
+written. The misses, and what they call for:
 
 - Crossings: the register bridge, the configuration master and the BIST status cross
   between ``clk_core``, ``clk_reg`` and ``tck`` as the specification describes, but the
