@@ -151,7 +151,15 @@ Flat timing of the routed top (before its routed repair) with the routed partiti
 ``sg13g2_slgcp_1`` 200 um from the partition's clock pin, drives 0.19 pF with a slew of
 1.22 ns, where the partition's view assumes a ``sg13g2_buf_4``. The root gates must stand
 beside the pins with a clock buffer after them. The ten scan inputs' first flops count as
-unconstrained endpoints there in ``func`` and ``mbist``.
+unconstrained endpoints there in ``func`` and ``mbist``. The ``shift`` sessions ran past
+their one-hour limit and gave no result.
+
+The four-state reset check (``tests/xprop``) on both final netlists in Icarus ran 4,400
+frames in 1,607 s and failed with 8 errors: no partition wrote a descriptor, and control
+outputs were unknown after reset. Sign-off's gate-level bench passes on the same
+netlists in Verilator. Icarus with the kit's models, which have no delay, loses bits
+behind a clock tree (the scan check needed 1 ns on register outputs for that reason), so
+the check needs the same delay before its result can be read as a design fault.
 
 The scan shift simulation passed on all ten chains (2,158 to 2,507 flops, zeros, ones
 and random data, four-state window) on the routed partition and the top's routed netlist
