@@ -164,3 +164,24 @@ the check needs the same delay before its result can be read as a design fault.
 The scan shift simulation passed on all ten chains (2,158 to 2,507 flops, zeros, ones
 and random data, four-state window) on the routed partition and the top's routed netlist
 before its routed repair, which changed no chain.
+
+Power ratios
+------------
+
+``tests/power`` simulated the three workloads on the final netlists of both levels
+(Verilator, cells from Liberty), read each level's extracted parasitics and took the
+power of the standard cells at the typical corner over each workload's window.
+
+::
+
+   power: workload standard cells 91.3739 mW (internal 58.2249, switching 33.1092, leakage 0.0398)
+   power: partial standard cells 30.3890 mW
+   power: idle standard cells 9.5108 mW
+   power: idle     9.5108 mW against full load 91.3739 mW, ratio 0.1041 (limit 0.15)
+   power: partial  30.3890 mW against full load 91.3739 mW, ratio 0.3326 (limit 0.40)
+   gating: top        4813 of   5104 flops behind a gate of their own level (94.3%)
+   gating: u_part0    4234 of   4317 flops behind a gate of their own level (98.1%)
+   POWER PASS
+
+Every pin was annotated by the activity. Over the whole design 21,749 of 22,372 flops
+(97.2%) sit behind a clock gate.
