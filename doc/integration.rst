@@ -473,3 +473,244 @@ order of clock edges but not shift timing, which is left to static timing in the
 ``shift`` mode. Capture with ``scan_en`` at 0 is not simulated. The four-state window sees
 512 bits of each chain after it has filled, not the whole flush, and the two-state flush
 cannot show an unknown value.
+
+Power ratios
+------------
+
+The requirements limit the standard-cell power of the idle and partial-load runs to 15%
+and 40% of full load, and ask for at least 90% of flops behind clock gates. The ten SRAMs
+are left out of both sides of each ratio. ``tests/power/run.sh`` measures all three
+figures on the flat gate-level design, which is the top's netlist with the partition's
+netlist as ``rdet_part`` in all four places. By default it reads the routed netlists
+``build/flow/top/final.v`` and ``build/flow/part/final.v``, and you can name others with
+``--top`` and ``--part``. Give each level's parasitics with ``--top-spef`` and
+``--part-spef``::
+
+   tests/power/run.sh --top-spef TOP_SPEF --part-spef build/flow/part/views/rdet_part_typ.spef
+
+The flow writes no SPEF of the top, so you extract one from its final database, with the
+rules that the partition's views use::
+
+   LEVEL=top CORNER=typ DB=build/flow/top/eco.odb SPEF=TOP_SPEF \
+     openroad -no_init -exit tests/power/extract.tcl
+
+Each ratio compares two windows of the bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - Load
+     - Bench run
+     - Window
+   * - full
+     - ``workload``
+     - the longest back-to-back run of frames
+   * - partial
+     - ``partial``
+     - the longest back-to-back run of frames
+   * - idle
+     - ``idle``
+     - the longest gap without frames, from 2,000 cycles after the last frame
+
+The script runs the bench on the RTL first and takes each window from its ``FIGURE``
+lines. It then builds the bench on the flat netlists in Verilator from the pieces in
+``tests/gatesim``: cell models written by Yosys from the kit's typical Liberty, the two
+clock gates modelled by hand, and the kit's SRAM models. Fill cells are left out of the
+simulation, and instance names are made plain for it and restored in the activity. Each
+window is traced to SAIF over that window only. A window longer than 450 us is split into
+segments that separate runs trace, at most four at once, and their counts are summed.
+Every gate-level run must pass the bench and report the same window as the RTL run.
+
+Verilator's SAIF writer counts a toggle for every bit that is 1 when the trace opens. Each
+run therefore also writes a trace that is closed as soon as it opens, and its counts are
+subtracted. In a trial on the placed design the idle power read 5% higher without this.
+
+The activity is read into OpenSTA under ``TOP/rdet_tb/dut`` at the typical corner
+(1.20 V, 25 C, for cells and SRAMs) with ``constraints/rdet_top_func.sdc``. The
+partition's SPEF is read once for each of ``u_part0`` to ``u_part3``. For a level without
+SPEF, every net's wire load is estimated from the kit's wire-load model that its area
+table selects for one partition's cell area, and the log says so. Standard-cell power is
+the sum over every kit cell of both levels, fill cells included, and the SRAMs are summed
+apart.
+
+A flop is behind a clock gate when the walk back from its clock pin, through buffers,
+inverters and the test clock muxes (which select the functional clock in ``func``),
+reaches a ``sg13g2_slgcp_1`` or ``sg13g2_lgcp_1``. Every sequential kit cell except the
+clock gates is counted, lockup latches included. The root gates put every partition flop
+behind a gate, so each level's share of flops whose nearest gate lies in that level is
+checked as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - Fails when
+   * - Idle power
+     - over 0.15 of full load
+   * - Partial-load power
+     - over 0.40 of full load
+   * - Annotation
+     - the activity covers less than 99% of the pins that OpenSTA counts (leaf pins and
+       ports)
+   * - Clock gating
+     - under 90% of flops flat, or under 90% in any level
+   * - Runs
+     - a bench run fails, a gate-level window differs from the RTL's, a trace cannot be
+       read, OpenSTA reports an error or a warning, or a tool or input is missing
+
+Results are written under ``build/power/run/`` unless you give ``--out``, and ``--builds``
+lets another run reuse the simulators.
+
+Results
+~~~~~~~
+
+The routed run is from commit 3a11e14 on copies of ``build/flow/top/final.v`` and
+``build/flow/part/final.v`` (both from the ``eco`` stage), the partition's typical SPEF
+view and the top's SPEF extracted as shown above. The mixed run (commit 9167529) takes
+the placed top without parasitics and the same routed partition with its SPEF. The placed
+run (commit f180e93) takes both levels from netlists written with ``write_verilog`` from
+``build/flow/top/place.odb`` and ``build/flow/part/place.odb``, without parasitics. Each
+was ``tests/power/run.sh`` with those files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 14 14 12 12 12
+
+   * - Run
+     - Wire load
+     - Full load
+     - Partial load
+     - Idle
+     - Partial / full
+     - Idle / full
+   * - routed
+     - SPEF, both levels
+     - 91.37 mW
+     - 30.39 mW
+     - 9.51 mW
+     - 0.333
+     - 0.104
+   * - mixed
+     - model ``100k`` (top), SPEF (partition)
+     - 84.91 mW
+     - 22.48 mW
+     - 1.02 mW
+     - 0.265
+     - 0.012
+   * - placed
+     - model ``100k``, both levels
+     - 166.96 mW
+     - 43.16 mW
+     - 1.01 mW
+     - 0.259
+     - 0.006
+
+Every run passed, with all of the 519,746 pins counted in the routed run annotated. The
+SRAMs took 2.43 mW, 0.86 mW and 0.003 mW of the routed run's three windows. In the
+routed idle window 85% of the standard-cell power (8.09 mW) is in the clock network. The
+partitions' root gates are closed, but the top's clock tree from ``clk_core`` to the
+gates keeps running. The placed top had no clock tree, which is why the idle power rose
+tenfold once the top was routed. With the wire-load model on the partitions, the placed
+run's switching power at full load is 144.5 mW, against 33.4 mW in the mixed run, where
+only the partitions changed to their routed netlist and SPEF. A run without parasitics is
+therefore only a first look.
+
+The clock gating count was the same in all three runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Level
+     - Flops
+     - Behind a gate of the level
+     - Share
+   * - ``rdet_top``, own logic
+     - 5,104
+     - 4,813
+     - 94.3%
+   * - ``u_part0`` to ``u_part3``, each
+     - 4,317
+     - 4,234
+     - 98.1%
+   * - flat, behind any gate
+     - 22,372
+     - 22,081
+     - 98.7%
+
+The 291 ungated flops are clocked straight from ``clk_core`` (243), ``tck`` (42) and
+``clk_reg`` (6).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - Run
+     - Gate-level build
+     - Gate-level runs
+     - Power analysis
+     - Whole run
+   * - routed
+     - 690 s
+     - 232 s
+     - 67 s
+     - 1,067 s
+   * - placed
+     - 431 s
+     - 189 s
+     - 26 s
+     - 701 s
+
+Planted faults
+~~~~~~~~~~~~~~
+
+``tests/power/faults.sh --from DIR`` feeds the checks bad inputs. It reuses the netlists,
+activity and simulators of a passing run in DIR and passes only when each check fails in
+the way shown. ``--slow`` adds the bench on bypassed gates, which needs a build of its
+own::
+
+   tests/power/faults.sh --from build/power/run --slow
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 42 34
+
+   * - Case
+     - Bad input
+     - Failure required
+   * - ``missing_netlist``
+     - a top netlist that does not exist
+     - the input is reported missing
+   * - ``bypassed_gates``
+     - every clock gate replaced by a buffer (``tests/faults/power_bypass_gates.py``)
+     - gating under 90%, flat and in every level
+   * - ``idle_as_full``
+     - the full-load activity given for the idle and partial-load windows
+     - both ratios at 1.0
+   * - ``wrong_scope``
+     - the activity read under a scope that the design lacks
+     - no pin annotated
+   * - ``shifted_window``
+     - an idle window 1 us later than the bench reports
+     - the gate-level window differs from the recorded one
+   * - ``truncated_trace``
+     - an opening trace cut short
+     - the traces differ in length
+   * - ``cell_without_function``
+     - a Liberty cell with no output function
+     - no model for the cell
+   * - ``bypassed_gates_bench``
+     - the bypassed netlists simulated
+     - the gate-level bench fails
+
+All eight cases failed as required at commit 3a11e14 on the routed run's files. The
+bench on bypassed gates stopped on ``frm_tready`` never rising after reset, and the
+``--slow`` set took 944 s in all.
+
+The simulation has no delays, so glitches are not counted and the combinational power is
+low, most of all at full load. It is two-state, so no unknown value is seen. Only the
+typical corner and the ``func`` mode are analysed, with one SPEF for all four partitions.
+At the opening of each trace segment the toggles of one time step are lost. The SRAMs are
+reported but not judged.
