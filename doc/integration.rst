@@ -640,8 +640,9 @@ The clock gating count was the same in all three runs:
      - 22,081
      - 98.7%
 
-The 291 ungated flops are clocked straight from ``clk_core`` (243), ``tck`` (42) and
-``clk_reg`` (6).
+Counting only the gates of each flop's own level, 21,749 of the 22,372 flops (97.2%) are
+behind a gate. The 291 ungated flops are clocked straight from ``clk_core`` (243),
+``tck`` (42) and ``clk_reg`` (6).
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,6 @@
 # Flops behind clock gates, flat
 
+# Check the inputs
 foreach name {TOP_NETLIST PART_NETLIST MACROS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "gating: $name is not set"
@@ -126,6 +127,12 @@ foreach reason [lsort [array names reasons]] {
   }
   puts "gating: $reasons($reason) flops ungated, clocked from $reason"
 }
+set own 0
+foreach level [array names level_gated] {
+  incr own $level_gated($level)
+}
+puts [format "gating: %d of %d flops behind a gate of their own level, all levels (%.2f%%)" $own $total \
+        [expr {100.0 * $own / $total}]]
 puts [format "gating: %d of %d flops behind a clock gate, flat (%.2f%%)" $gated $total [expr {100.0 * $gated / $total}]]
 set levels {}
 foreach level [lsort [array names level_total]] {

@@ -1,7 +1,6 @@
 # Power of one activity window
 
-# Inputs come from the environment: TOP_NETLIST, PART_NETLIST, MACROS, SAIF, SCOPE, WINDOW, and
-# optionally TOP_SPEF and PART_SPEF.
+# Check the inputs
 foreach name {TOP_NETLIST PART_NETLIST MACROS SAIF SCOPE WINDOW} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "power: $name is not set"
