@@ -183,5 +183,8 @@ power of the standard cells at the typical corner over each workload's window.
    gating: u_part0    4234 of   4317 flops behind a gate of their own level (98.1%)
    POWER PASS
 
-Every pin was annotated by the activity. Over the whole design 21,749 of 22,372 flops
-(97.2%) sit behind a clock gate.
+Every pin was annotated by the activity. Flat, 98.7% of the flops sit behind a clock
+gate; counting only gates of a flop's own level, 21,749 of 22,372 (97.2%) do. The
+291 flops of the top outside its own gates are clocked straight from the ports. Of the
+idle power, 8.09 mW (85%) is the top's clock tree up to the root gates, which keeps
+running while the partitions' gates are closed, so the idle margin is thin.
