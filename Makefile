@@ -230,7 +230,11 @@ signoff-own: signoff-top
 	bash tests/xprop/run.sh build/signoff/rdet_top/layout/final.v build/signoff/rdet_part/layout/final.v
 	bash tests/scan_shift/run.sh build/flow/top/final.v build/flow/part/final.v
 	bash tests/sram_enable/run.sh
-	bash tests/power/run.sh
+	mkdir -p build/power/final
+	LEVEL=top CORNER=typ DB=build/flow/top/eco.odb SPEF=build/power/final/rdet_top_typ.spef \
+	  openroad -no_init -exit -threads 4 tests/power/extract.tcl
+	bash tests/power/run.sh --top build/flow/top/final.v --part build/flow/part/final.v \
+	  --top-spef build/power/final/rdet_top_typ.spef --part-spef build/flow/part/views/rdet_part_typ.spef
 
 # Each own check failing on its planted fault; every command passes only when its check fails
 .PHONY: own-faults
