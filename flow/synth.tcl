@@ -5,7 +5,8 @@ read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
 hierarchy -check -top $::env(DESIGN_NAME)
 
 # Map word-level logic, flattened
-synth -flatten -top $::env(DESIGN_NAME) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# State machines keep their RTL encoding, so that each register of the netlist has a partner in the RTL.
+synth -flatten -nofsm -top $::env(DESIGN_NAME) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
 opt -purge

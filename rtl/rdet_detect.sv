@@ -16,11 +16,11 @@ module rdet_detect import rdet_pkg::*; (
   output logic [1:0]  desc_chan,
   output logic [63:0] desc,
   output logic [31:0] desc_end_time,
+  output logic [31:0] frame_time,
   output logic        active
 );
 
   logic [15:0]          history [PART_CHANNELS][TAPS];
-  logic [31:0]          frame_time;
 
   logic [63:0]          templates [TEMPLATES];
   logic [STAT_BITS-1:0] thresholds [TEMPLATES];

@@ -65,6 +65,7 @@ module rdet_part
   logic [1:0] desc_chan;
   logic [63:0] desc;
   logic [31:0] desc_end_time;
+  logic [31:0] frame_time;
   logic desc_parity;
   logic detect_active;
 
@@ -241,6 +242,7 @@ module rdet_part
     .desc_chan(desc_chan),
     .desc(desc),
     .desc_end_time(desc_end_time),
+    .frame_time(frame_time),
     .active(detect_active)
   );
 
@@ -302,7 +304,7 @@ module rdet_part
     .pri_epoch(pri_epoch),
     .chan_enable_set(chan_enable_set),
     .frm_valid(frm_valid),
-    .frm_time(frm_time[24:0]),
+    .frame_time(frame_time[24:0]),
     .desc_valid(desc_valid),
     .desc_chan(desc_chan),
     .desc_arrival(desc[63:32]),

@@ -46,7 +46,7 @@ module rdet_peak_select
   logic [1:0]           candidate_channel;
   logic                 candidate_eligible;
   logic [STAT_BITS-1:0] candidate_value [CANDIDATES];
-  logic [3:0]           candidate_template [CANDIDATES];
+  logic [EARLY_LEVELS-1:0] candidate_low [CANDIDATES];
 
   logic [STAT_BITS-1:0] late_value [CANDIDATES];
   logic [3:0]           late_template [CANDIDATES];
@@ -115,20 +115,21 @@ module rdet_peak_select
     end
   end
 
+  // Register the pair winners, whose upper template bits are their index
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_channel <= '0;
       candidate_eligible <= 1'b0;
       for (int i = 0; i < CANDIDATES; i++) begin
         candidate_value[i] <= '0;
-        candidate_template[i] <= '0;
+        candidate_low[i] <= '0;
       end
     end else if (stat_valid) begin
       candidate_channel <= stat_channel;
       candidate_eligible <= frame_eligible[stat_channel] && !cancel[stat_channel];
       for (int i = 0; i < CANDIDATES; i++) begin
         candidate_value[i] <= early_value[i];
-        candidate_template[i] <= early_template[i];
+        candidate_low[i] <= early_template[i][EARLY_LEVELS-1:0];
       end
     end
   end
@@ -147,7 +148,7 @@ module rdet_peak_select
   always_comb begin
     for (int i = 0; i < CANDIDATES; i++) begin
       late_value[i] = candidate_value[i];
-      late_template[i] = candidate_template[i];
+      late_template[i] = 4'((i << EARLY_LEVELS) | candidate_low[i]);
     end
     for (int level = EARLY_LEVELS; level < LEVELS; level++) begin
       for (int i = 0; i < (LEAVES >> (level + 1)); i++) begin

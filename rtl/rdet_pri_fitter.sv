@@ -10,9 +10,9 @@ module rdet_pri_fitter (
   input  logic [7:0]  pri_epoch,
   input  logic [3:0]  chan_enable_set,
 
-  // Frames at the partition pins
+  // Frames at the partition pins, and the frame time held by the sample history
   input  logic        frm_valid,
-  input  logic [24:0] frm_time,
+  input  logic [24:0] frame_time,
 
   // Descriptors as they are written
   input  logic        desc_valid,
@@ -75,7 +75,6 @@ module rdet_pri_fitter (
   state_t state;
 
   logic frame_valid;
-  logic [24:0] frame_time;
   logic [24:0] dwell_mask;
   logic dwell_end;
   logic epoch_end;
@@ -111,20 +110,12 @@ module rdet_pri_fitter (
   logic [5:0] best_bin;
   logic [31:0] best_count;
 
-  // Register the frame pins
+  // Register the frame strobe
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_valid <= 1'b0;
     end else begin
       frame_valid <= frm_valid;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      frame_time <= '0;
-    end else if (frm_valid) begin
-      frame_time <= frm_time;
     end
   end
 

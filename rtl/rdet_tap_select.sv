@@ -31,6 +31,10 @@ module rdet_tap_select
   logic [2:0]  step;
   logic [1:0]  select_channel;
   logic [15:0] selected [TAPS_PER_CYCLE];
+  logic [8:0]  selected_sum [TAPS_PER_CYCLE];
+  logic [8:0]  selected_difference [TAPS_PER_CYCLE];
+  logic [7:0]  sum_high [TAPS_PER_CYCLE];
+  logic [7:0]  difference_high [TAPS_PER_CYCLE];
 
   logic        tap_half;
   logic [1:0]  tap_channel;
@@ -56,6 +60,8 @@ module rdet_tap_select
   always_comb begin
     for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
       selected[k] = history[select_channel][{select_half, 3'(k)}];
+      selected_sum[k] = 9'(signed'(selected[k][7:0])) + 9'(signed'(selected[k][15:8]));
+      selected_difference[k] = 9'(signed'(selected[k][7:0])) - 9'(signed'(selected[k][15:8]));
     end
   end
 
@@ -67,8 +73,8 @@ module rdet_tap_select
       for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
         tap_i[k] <= '0;
         tap_q[k] <= '0;
-        tap_sum[k] <= '0;
-        tap_difference[k] <= '0;
+        sum_high[k] <= '0;
+        difference_high[k] <= '0;
       end
     end else if (running) begin
       tap_half <= select_half;
@@ -76,10 +82,17 @@ module rdet_tap_select
       for (int k = 0; k < TAPS_PER_CYCLE; k++) begin
         tap_i[k] <= selected[k][7:0];
         tap_q[k] <= selected[k][15:8];
-        tap_sum[k] <= 9'(signed'(selected[k][7:0])) + 9'(signed'(selected[k][15:8]));
-        tap_difference[k] <= 9'(signed'(selected[k][7:0])) - 9'(signed'(selected[k][15:8]));
+        sum_high[k] <= selected_sum[k][8:1];
+        difference_high[k] <= selected_difference[k][8:1];
       end
     end
+  end
+
+  // Form the low bits from the registered samples
+  // The sum and the difference share their low bit, I[0] xor Q[0], so it is not registered twice.
+  for (genvar k = 0; k < TAPS_PER_CYCLE; k++) begin : g_low_bit
+    assign tap_sum[k] = {sum_high[k], tap_i[k][0] ^ tap_q[k][0]};
+    assign tap_difference[k] = {difference_high[k], tap_i[k][0] ^ tap_q[k][0]};
   end
 
   // Track the engine stages
