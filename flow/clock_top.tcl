@@ -1,8 +1,8 @@
 # Top clock structure around the tree builder
 # The partitions' root gates and the top's own registers hang below root buffers of their own after the test
 # clock mux. Once the tree is built, the earlier of the two is delayed, so that the partitions' registers,
-# behind their insertion delay, and the top's registers are clocked together. The TAP's registers hang below a
-# third root buffer, delayed to the muxed tree's latency for shift.
+# behind their insertion delay, and the top's registers are clocked together. The TAP's registers and the
+# register port's tree hang below root buffers of their own, delayed to the muxed core tree's latency for shift.
 
 # Find a master by name in any library
 proc clock_master {name} {
@@ -65,6 +65,9 @@ proc is_not_root_gate {iterm} {
 proc is_clock_mux {iterm} {
   return [string match *_clock_mux.u_cell [[$iterm getInst] getName]]
 }
+proc is_none {iterm} {
+  return 0
+}
 
 # Split the roots ahead of the tree builder
 proc split_clock_roots {} {
@@ -73,6 +76,8 @@ proc split_clock_roots {} {
   set ::top_clock_root [split_clock_net $core_net top_clock_root is_root_gate]
   set ::partition_clock_root [split_clock_net $core_net partition_clock_root is_not_root_gate]
   set ::tap_clock_root [split_clock_net [[$block findBTerm tck] getNet] tap_clock_root is_clock_mux]
+  set reg_net [[[$block findInst u_reg_clock_mux.u_cell] findITerm X] getNet]
+  set ::reg_clock_root [split_clock_net $reg_net reg_clock_root is_none]
 }
 
 # Mean clock arrival at a set of clock pins, in ns, at the slow corner
@@ -224,9 +229,37 @@ proc balance_clock_branches {root percentile} {
   }
 }
 
-# Balance the top's registers against the partitions' registers, then the TAP's registers against the muxed tree
+# Drive each partition's clock pin from a buffer beside its root gate
+# The root gate is a weak cell, and its pin can lie a few hundred microns away across the spine.
+proc buffer_root_gates {} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rdet_part"} {
+      continue
+    }
+    set pin [$inst findITerm clk_core]
+    set net [$pin getNet]
+    set gate [[$net getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [clock_master $::clock_root_buffer] "[$inst getName]_clock_buffer"]
+    set out [odb::dbNet_create $block "[$inst getName]_clock_buffer_net"]
+    $out setSigType CLOCK
+    $pin disconnect
+    $pin connect $out
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $out
+    lassign [$gate getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock: [$buffer getName] drives [$inst getName]/clk_core from [$gate getName]"
+  }
+  estimate_parasitics -placement
+}
+
+# Balance the top's registers against the partitions' registers, then the TAP's and the register port's
+# registers against the muxed tree
 proc balance_top_clocks {} {
-  global top_clock_root partition_clock_root tap_clock_root clock_balance_percentile
+  global top_clock_root partition_clock_root tap_clock_root reg_clock_root clock_balance_percentile
+  buffer_root_gates
   set view [open build/flow/part/views/rdet_part_slow.lib]
   regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] match insertion
   close $view
@@ -254,5 +287,10 @@ proc balance_top_clocks {} {
   set shift_arrival [expr {[mean_arrival $top_pins] - [mean_arrival [list $core_input]] + [mean_arrival [list $tck_input]]}]
   set tap_pins [register_clock_pins [[$tap_clock_root findITerm X] getNet]]
   delay_clock_root $tap_clock_root $tap_pins $shift_arrival
+
+  # The register port's tree starts at its own mux, whose tck input carries it in shift
+  set reg_pins [register_clock_pins [[$reg_clock_root findITerm X] getNet]]
+  set reg_offset [expr {[mean_arrival [list u_reg_clock_mux.u_cell/A1]] - [mean_arrival [list u_reg_clock_mux.u_cell/A0]]}]
+  delay_clock_root $reg_clock_root $reg_pins [expr {$shift_arrival - $reg_offset}]
   detailed_placement
 }

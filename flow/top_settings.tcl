@@ -38,19 +38,23 @@ set scan_exclude {u_tap.* tdo_reg *.first_reg}
 set grid_pin_layer TopMetal2
 
 # Placement
-set slew_margin 20
-set cap_margin 20
+# The antenna rounds after the routed repair add diodes to long nets, so the top keeps wider margins
+set slew_margin 50
+set cap_margin 50
 set place_density 0.55
 # Delay cells stay free for hold repair, since the top's gated branches leave up to a nanosecond of skew
 set dont_use_cells {sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree and repair
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+# Leaves in the spine span long wires, so the weakest clock buffer is left out to keep clock slew low
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-set setup_margin 0.05
+# Sign-off extracts at the largest RC, which made the spine's long enable paths 0.6 ns slower than
+# the flow's extraction
+set setup_margin 0.6
 set hold_margin 0.08
 
 # Global routing: crowding Metal2 slows the detailed router

@@ -51,3 +51,47 @@ lib = { slow = "build/flow/part/views/rdet_part_slow.lib", typical = "build/flow
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) inserted by the flow where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
+
+
+# Supply taps: six a rail on TopMetal2, at the centres of a 3 x 2 tiling of the die, VSS one strap pitch above VDD
+[power]
+sources.VDD = [["TopMetal2", 562.56, 556.61], ["TopMetal2", 1687.68, 556.61], ["TopMetal2", 2812.80, 556.61], ["TopMetal2", 562.56, 1669.82], ["TopMetal2", 1687.68, 1669.82], ["TopMetal2", 2812.80, 1669.82]]
+sources.VSS = [["TopMetal2", 562.56, 584.44], ["TopMetal2", 1687.68, 584.44], ["TopMetal2", 2812.80, 584.44], ["TopMetal2", 562.56, 1697.64], ["TopMetal2", 1687.68, 1697.64], ["TopMetal2", 2812.80, 1697.64]]
+
+# Clock-domain crossings, as the specification's Clocks and resets section gives them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.req_toggle_reg", "u_bridge.ack_toggle_reg"]
+reason = "register bridge request and acknowledge toggles, each taken by a two-flop synchroniser in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_run_reg", "u_bist_ctrl.done_q_reg", "u_bist_ctrl.g_fail_sync[*].u_sync.d_reg", "u_bist_ctrl.g_select_sync[*].u_sync.d_reg"]
+reason = "BIST run, macro select, done and fail levels between tck and clk_core, through two-flop synchronisers; the status is read only after done"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_*_reg", "g_cfg[*].u_cfg_master.addr[*]_reg", "g_cfg[*].u_cfg_master.wdata[*]_reg", "g_cfg[*].u_cfg_master.wr_reg"]
+reason = "register request held by the clk_reg half until its acknowledge; the core half takes it on the synchronised request toggle (synthesis names some held bits after the configuration master's inputs that they drive)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["access_rdata[*]_reg"]
+to = ["reg_rdata[*]_reg"]
+reason = "read data held by the core half from its acknowledge toggle on; the clk_reg half takes it on the synchronised toggle"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n", "trst_n"]
+reason = "each reset is released through a two-flop reset synchroniser in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_bist_ctrl.func_hold_n_reg", "u_bridge.u_reg_reset.synchronized_reg"]
+reason = "the BIST hold and the register domain's synchronised reset enter the core and the other bridge half only through reset synchronisers"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+reason = "scan inputs shift only in shift mode, where tck clocks every register; in func and mbist scan_en holds every scan mux on its functional input"
