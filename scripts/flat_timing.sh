@@ -13,7 +13,8 @@ usage: scripts/flat_timing.sh [options]
   --part-netlist FILE    partition netlist, module rdet_part (default build/signoff/rdet_part/layout/final.v)
   --top-db FILE          write the top netlist from this database instead
   --part-db FILE         write the partition netlist from this database instead
-  --top-spef PATTERN     top parasitics, CORNER replaced by the corner, none, or extract (with --top-db)
+  --top-spef PATTERN     top parasitics, CORNER replaced by the corner's full name (slow_1p08V_125C,
+                         fast_1p32V_m40C), none, or extract (with --top-db)
   --part-spef PATTERN    partition parasitics, read once for each partition, none, or extract (with --part-db)
   --placed               both netlists from build/flow/{top,part}/place.odb, no parasitics
   --clocks KIND          ideal or propagated (default propagated with both parasitics, else ideal)
@@ -103,6 +104,13 @@ if [ "$top_spef" = extract ] || [ "$part_spef" = extract ]; then
 fi
 
 # Check every input before the first session
+corner_name() {
+  case $1 in
+    slow) echo slow_1p08V_125C ;;
+    fast) echo fast_1p32V_m40C ;;
+  esac
+}
+
 missing=0
 need() {
   if [ ! -f "$1" ]; then
@@ -117,8 +125,8 @@ for corner in $corners; do
     slow|fast) ;;
     *) echo "flat: no corner $corner"; exit 1 ;;
   esac
-  [ "$top_spef" = none ] || need "${top_spef//CORNER/$corner}"
-  [ "$part_spef" = none ] || need "${part_spef//CORNER/$corner}"
+  [ "$top_spef" = none ] || need "${top_spef//CORNER/$(corner_name $corner)}"
+  [ "$part_spef" = none ] || need "${part_spef//CORNER/$(corner_name $corner)}"
 done
 for mode in $modes; do
   need "${sdc_override:-constraints/rdet_top_$mode.sdc}"
@@ -146,8 +154,8 @@ for mode in $modes; do
     sessions+=("$session")
     top_file=""
     part_file=""
-    [ "$top_spef" = none ] || top_file=${top_spef//CORNER/$corner}
-    [ "$part_spef" = none ] || part_file=${part_spef//CORNER/$corner}
+    [ "$top_spef" = none ] || top_file=${top_spef//CORNER/$(corner_name $corner)}
+    [ "$part_spef" = none ] || part_file=${part_spef//CORNER/$(corner_name $corner)}
     echo "flat: starting $mode at $corner"
     (
       code=0

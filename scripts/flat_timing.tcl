@@ -143,8 +143,22 @@ proc owner {name} {
   }
   return top
 }
-set boundary [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]]
-foreach {check side} {setup max hold min} {
+# Take the data pins only: searched through the clock pin, shift never ended within an hour
+set boundary {}
+foreach pin [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]] {
+  if {[get_property $pin lib_pin_name] ne "clk_core"} {
+    lappend boundary $pin
+  }
+}
+# List the boundary paths in the functional modes only
+# In shift, where tck clocks every register, the search through the boundary ran past an hour; the
+# verdict rests on the whole design's WNS and TNS above, which take under a minute.
+set boundary_checks {setup max hold min}
+if {$mode eq "shift"} {
+  puts "flat: boundary paths are not listed in shift"
+  set boundary_checks {}
+}
+foreach {check side} $boundary_checks {
   puts "flat: worst $check paths across a partition boundary (slack, start, end)"
   run "boundary $check paths" {
     set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count $path_count \
@@ -159,8 +173,10 @@ foreach {check side} {setup max hold min} {
     puts [format "  %7.3f  %-8s %-56s %-8s %s" [get_property $path slack] [owner $start] $start [owner $end] $end]
   }
 }
-report_checks -path_delay max -through $boundary -format full_clock_expanded -fields {fanout cap slew}
-report_checks -path_delay min -through $boundary -format full_clock_expanded -fields {fanout cap slew}
+if {[llength $boundary_checks]} {
+  report_checks -path_delay max -through $boundary -format full_clock_expanded -fields {fanout cap slew}
+  report_checks -path_delay min -through $boundary -format full_clock_expanded -fields {fanout cap slew}
+}
 
 # Judge the session
 set failures 0

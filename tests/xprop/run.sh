@@ -50,8 +50,21 @@ if [ ${#design[@]} -eq 0 ]; then
   done
 fi
 
+# Give netlists register models with an output delay
+# With zero-delay clock buffers, a register behind a longer branch of the tree would capture its
+# driver's new value in the same time step.
+cell_models=$cells/sg13g2_stdcell.v
+if [ "$name" = netlist ]; then
+  cell_models=$dir/cells_delayed.v
+  if ! python3 "$repo/tests/scan_shift/scan_chains.py" models --kit "$cells/sg13g2_stdcell.v" --delay 1 \
+      --out "$cell_models"; then
+    echo "== failed to write the delayed register models"
+    exit 1
+  fi
+fi
+
 kit=(
-  "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v"
+  "$cells/sg13g2_udp.v" "$cell_models"
   "$macros/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$macros/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
   "$macros/RM_IHPSG13_1P_512x64_c2_bm_bist.v" "$macros/RM_IHPSG13_2P_256x32_c2_bm_bist.v"
   "$macros/RM_IHPSG13_1P_512x32_c2_bm_bist.v" "$macros/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
