@@ -366,6 +366,22 @@ top's two banks of dwell accumulators (1,408 flops), which let events of two dwe
 in flight at once. These figures are estimates of the function, not targets, and the
 locked size limits (35,000 and 24,000 cells) hold.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 450d912. Its last changes came from the ``rtl`` check of run 04,
+which found registers that synthesis merged with others of equal value: the PRI fitter's
+own copy of the frame time (the fitter now reads the sample history's), the low bit of
+the tap sum and the tap difference, which are both I[0] xor Q[0] (now formed once from the
+registered samples), and the upper template bits of the peak selector's candidates, which
+equal the candidate's index. Synthesis also keeps the RTL's state encodings
+(``synth -nofsm``). The ``rtl`` check then passed on the synthesized partition.
+
+From freeze on, an RTL change needs a reason from a report, a review finding or a failing
+test, and its run record gives that reason. Coverage is part of CI from freeze on. At
+freeze the testbench covers 99.1% of lines and 98.6% of branches in the partition and
+99.2% and 97.2% at the top (``signoff`` coverage on commit 450d912).
+
 Floorplan
 ---------
 

@@ -30,7 +30,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Sign-off extracts at the largest RC, which read the partition's adder paths 0.2 ns slower than this
+# extraction, so the routed repair aims 0.2 ns above the stage margin.
+repair_timing -setup -setup_margin [expr {$setup_margin + 0.2}] -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
