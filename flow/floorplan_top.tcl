@@ -44,6 +44,14 @@ foreach {name orient row column} $partitions {
   place_macro -macro_name $name -location [list $x $y] -orientation $orient
 }
 
+# Keep the placer out of the channels between partitions, which carry routing and repeaters only
+# Cells that the placer had put into the east channel crowded the mouths of partitions 2 and 3 and
+# overflowed global routing. The west channel's first 100 um stay open for the tdo register.
+set channel_y0 [expr {$south_y + $partition_height}]
+set channel_y1 [expr {$channel_y0 + $channel_height}]
+create_blockage -soft -region [list [expr {$core_margin_x + 100.0}] $channel_y0 $spine_x0 $channel_y1]
+create_blockage -soft -region [list $spine_x1 $channel_y0 $core_x1 $channel_y1]
+
 # Stack the top macros at the spine's north end, pins facing south
 set block [ord::get_db_block]
 set macro_x [expr {($spine_x0 + $spine_x1) / 2}]
@@ -83,7 +91,6 @@ set register_pins [get_ports {clk_reg rst_reg_n reg_*}]
 set_io_pin_constraint -region left:$core_margin_y-[expr {$south_y - 2}] -pin_names $register_pins
 
 # Put JTAG and scan at the mouth of the channel between partitions 0 and 1
-set channel_y0 [expr {$south_y + $partition_height}]
 set test_pins [get_ports {tck trst_n tms tdi tdo test_mode scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region left:[expr {$channel_y0 + 2}]-[expr {$channel_y0 + $channel_height - 2}] -pin_names $test_pins
 
