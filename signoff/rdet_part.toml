@@ -63,3 +63,19 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 what = "constant_output"
 names = ["evt_kind[1]", "evt_data[30]"]
 reason = "the partition sends only descriptor and PRI events, so event kind bit 1 is always 0, and event data bit 30 is reserved as 0 in both event formats"
+
+# Outline, fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "core_width_um"
+min = 1409.27
+max = 1409.29
+
+[[goal]]
+figure = "core_height_um"
+min = 1047.05
+max = 1047.07
+
+[[goal]]
+figure = "utilisation_pct"
+min = 53.5
+max = 54.5

@@ -58,6 +58,17 @@ reason = "lockup latches (sg13g2_dllrq_1, reset tied high) inserted by the flow 
 sources.VDD = [["TopMetal2", 562.56, 556.61], ["TopMetal2", 1687.68, 556.61], ["TopMetal2", 2812.80, 556.61], ["TopMetal2", 562.56, 1669.82], ["TopMetal2", 1687.68, 1669.82], ["TopMetal2", 2812.80, 1669.82]]
 sources.VSS = [["TopMetal2", 562.56, 584.44], ["TopMetal2", 1687.68, 584.44], ["TopMetal2", 2812.80, 584.44], ["TopMetal2", 562.56, 1697.64], ["TopMetal2", 1687.68, 1697.64], ["TopMetal2", 2812.80, 1697.64]]
 
+
+# Outline, fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 3375.35
+max = 3375.37
+
+[[goal]]
+figure = "die_height_um"
+min = 2226.41
+max = 2226.43
 # Clock-domain crossings, as the specification's Clocks and resets section gives them
 [[crossing]]
 scheme = "synchroniser"
