@@ -53,10 +53,11 @@ names = ["scan_lockup_*"]
 reason = "lockup latches (sg13g2_dllrq_1, reset tied high) inserted by the flow where a scan chain passes from one clock tree to another, so that shift keeps its hold margin"
 
 
-# Supply taps: six a rail on TopMetal2, at the centres of a 3 x 2 tiling of the die, VSS one strap pitch above VDD
+# Supply taps: six a rail on TopMetal2, on the straps through the centres of a 3 x 2 tiling of the die
+# The points lie on each strap's middle line, 3 um below the tile centres.
 [power]
-sources.VDD = [["TopMetal2", 562.56, 556.61], ["TopMetal2", 1687.68, 556.61], ["TopMetal2", 2812.80, 556.61], ["TopMetal2", 562.56, 1669.82], ["TopMetal2", 1687.68, 1669.82], ["TopMetal2", 2812.80, 1669.82]]
-sources.VSS = [["TopMetal2", 562.56, 584.44], ["TopMetal2", 1687.68, 584.44], ["TopMetal2", 2812.80, 584.44], ["TopMetal2", 562.56, 1697.64], ["TopMetal2", 1687.68, 1697.64], ["TopMetal2", 2812.80, 1697.64]]
+sources.VDD = [["TopMetal2", 562.56, 553.61], ["TopMetal2", 1687.68, 553.61], ["TopMetal2", 2812.80, 553.61], ["TopMetal2", 562.56, 1666.81], ["TopMetal2", 1687.68, 1666.81], ["TopMetal2", 2812.80, 1666.81]]
+sources.VSS = [["TopMetal2", 562.56, 581.44], ["TopMetal2", 1687.68, 581.44], ["TopMetal2", 2812.80, 581.44], ["TopMetal2", 562.56, 1694.64], ["TopMetal2", 1687.68, 1694.64], ["TopMetal2", 2812.80, 1694.64]]
 
 
 # Outline, fixed at RTL freeze (specification, Floorplan)

@@ -30,7 +30,7 @@ link_design rdet_top
 read_sdc constraints/rdet_top_func.sdc
 
 # Read the parasitics, or estimate wire load from the kit's own wire-load selection by area
-set partitions [get_cells u_part*]
+set partitions [get_cells -filter "ref_name == rdet_part" u_part*]
 if {[llength $partitions] != 4} {
   puts "power: [llength $partitions] partitions in the top, not 4"
   exit 1
