@@ -114,7 +114,8 @@ Run it from the project's root::
 By default it reads the sign-off outputs ``build/signoff/rdet_{top,part}/layout/final.v``
 and ``build/signoff/rdet_{top,part}/parasitics/CORNER.spef``. You can name other files
 with ``--top-netlist``, ``--part-netlist``, ``--top-spef`` and ``--part-spef`` (CORNER in
-a SPEF name is replaced by the corner, and ``none`` reads no parasitics), or write a
+a SPEF name is replaced by the corner's full name, ``slow_1p08V_125C`` or
+``fast_1p32V_m40C``, and ``none`` reads no parasitics), or write a
 netlist from a database with ``--top-db`` and ``--part-db``, where ``extract`` in place of
 a SPEF name extracts that database's parasitics once for both corners. ``--placed``
 takes both netlists from the placed databases and reads no parasitics. Clocks are propagated when
@@ -123,8 +124,9 @@ clock tree to propagate through.
 
 A session fails on negative setup or hold slack, on any unconstrained endpoint, on an
 STA error, on a constraint or parasitic that names an object missing from the netlist,
-and on a missing input. Each session prints the worst setup and hold paths through the
-partitions' pins, with the level at each end, and the full report of the worst one. Logs
+and on a missing input. In ``func`` and ``mbist`` each session prints the worst setup and hold
+paths through the partitions' data pins, with the level at each end, and the full report
+of the worst one. In ``shift`` that search ran past an hour, so it is left out there. Logs
 are written under ``build/sta/flat/`` unless you give ``--out``. To see the check fail on
 a bad input, run::
 

@@ -283,8 +283,8 @@ at most 8 sinks, since the cells' fanout limit of 8 binds the tree too. The macr
 pins are taken off the builder's macro tree and hung on the nearest leaf of the register
 tree with room, so that a macro is clocked with the registers that feed it.
 
-At the top, the test clock mux's output drives three root buffers of its own before the
-tree is built.
+At the top, the core's test clock mux drives two root buffers of its own before the
+tree is built, the ``tck`` port a third and the register port's test clock mux a fourth.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +299,12 @@ tree is built.
    * - ``tap_clock_root``
      - The registers on ``tck`` (the TAP's and the synchronizers' in that domain), while
        the test clock muxes take ``tck`` from the port
+   * - ``reg_clock_root``
+     - The registers and clock gates on ``clk_reg``
 
-Once the tree is built, three delays are set at the slow corner by chains of
+Once the tree is built, each partition's clock pin gets an ``sg13g2_buf_8`` beside its
+root gate, since the gate is a weak cell and the pin can lie a few hundred microns away
+across the spine. Then four delays are set at the slow corner by chains of
 ``sg13g2_buf_2`` after a root buffer.
 
 - Registers behind a clock gate arrive later than free ones by the gate and its own
@@ -313,6 +317,9 @@ Once the tree is built, three delays are set at the slow corner by chains of
 - ``tap_clock_root`` is delayed to the latency that the muxed tree has from the ``tck``
   input of the mux, so that in ``shift`` the registers at the ``tck`` ports (the TAP's,
   and the scan chains' ends behind the mux) lie within the sign-off skew of their mean.
+- ``reg_clock_root`` is delayed in the same way, since in ``shift`` the register port's
+  tree also runs on ``tck``, behind its own mux, and launches into the core's
+  synchronizers and the ``reg_rdata`` outputs.
 
 Hold is then repaired at the slow and fast corners with a margin of 0.08 ns, with the
 delay cells free at the top, where up to 1 ns of skew is left between gated branches.
@@ -390,27 +397,28 @@ flops add 14.5 um2 for each of 4,317 flops and the clock tree and timing repair 
 about 17.5%, which gives 552,000 um2. With the two macros (246,370 um2) the core at 54%
 utilization is 1.478 mm2, set as 1,409.28 x 1,047.06 um (die 1,428.48 x 1,062.18 um).
 
-The routed partition of run 04 measures 556,752 um2 of cells (30,799 placed cells, fill
-left out) and 246,369 um2 of macros, 54.4% of that core. At exactly 54% the same cells
-give the outline below, on the site grid and at the same aspect. The difference is under
-1% of the area, so the core stays as set.
+The routed partition of run 05 measures 553,586 um2 of cells (30,332 placed cells, fill
+left out) and 246,369 um2 of macros, 54.2% of that core. At 54% the same cells give the
+outline below, on the site grid (0.48 x 3.78 um) with one row more than the core as set.
+The difference is 0.4% of the area, so the core stays as set, and the sign-off
+configurations hold it, with utilization between 53.5% and 54.5%, as goals.
 
 .. list-table::
    :header-rows: 1
    :widths: 28 36 36
 
-   * - Outline at 54%
+   * - Outline at 54% (run 05)
      - Size (um)
      - Area (um2)
    * - Partition core
-     - 1,415.04 x 1,050.84
-     - 1,486,981
+     - 1,409.76 x 1,050.84
+     - 1,481,432
    * - Partition die
-     - 1,434.24 x 1,065.96
-     - 1,528,842
+     - 1,428.96 x 1,065.96
+     - 1,523,214
    * - Top die
-     - 3,386.88 x 2,233.98 (aspect 1.52)
-     - 7,566,222
+     - 3,376.32 x 2,233.98 (aspect 1.51)
+     - 7,542,631
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +444,9 @@ The top is 3,375.36 x 2,226.42 um (aspect 1.52). A 499.2 um spine runs north to 
 the middle. Partition 0 lies south-west (MX), 1 north-west (R0), 2 north-east (MY) and
 3 south-east (R180), so every partition's pin band faces the spine next to the clock
 root. The channels between partitions 0 and 1 and between 2 and 3 are seven rows (26.46 um),
-within the 30 um limit, and a
+within the 30 um limit. Soft blockages keep the placer out of both channels, so that
+only repeaters stand there (the west channel's first 100 um stay open for the ``tdo``
+register). A
 60.48 um margin below partitions 0 and 3 carries the register port's nets to the spine's
 foot. The frame and report stream pins sit on the south edge in channel order, west to
 east, alternating Metal2 and Metal4, with ``clk_core`` and ``rst_core_n`` between the
@@ -445,8 +455,9 @@ scan pins at the mouth of the channel between partitions 0 and 1. The dwell reco
 report queue sit at the north end of the spine with their pins facing south. The top
 routes up to TopMetal1 and carries its grid on TopMetal2, joined to the partitions'
 TopMetal1 pins. The six taps of each rail lie at the centres of a 3 x 2 tiling of the
-die: VDD at x = 562.56, 1,687.68 and 2,812.80 um and y = 556.61 and 1,669.82 um, each
-VSS tap 27.83 um above its VDD tap.
+die, on the TopMetal2 straps that pass nearest the tile centres: VDD at x = 562.56,
+1,687.68 and 2,812.80 um and y = 553.61 and 1,666.81 um (the straps' middle lines, 3 um
+below the centres), each VSS tap 27.83 um above its VDD tap.
 
 The partition's port budgets follow from registering both sides of its edge: each side
 gets half of the period less the setup uncertainty, (8.696 - 0.26) / 2 = 4.2 ns in

@@ -71,5 +71,26 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - not finished
      - 7.51 mm2 die
 
+   * - 05
+     - 229422e
+     - ``rdet_part``
+     - GDS, sign-off
+     - +0.248
+     - 0.00
+     - +0.046 (fast)
+     - 0 (global route)
+     - 0
+     - 54.2% of 1.476 mm2
+   * - 05
+     - 229422e
+     - ``rdet_top``
+     - GDS, sign-off
+     - +0.041
+     - 0.00
+     - -0.362 (shift), +0.029 in func
+     - 325, then 0 with channel blockages
+     - DRCPLACEHOLDER
+     - 7.51 mm2 die
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
-:doc:`04_first_full_pass`.
+:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`.
