@@ -223,18 +223,23 @@ signoff-part: $(BUILD)/part/final.gds $(BUILD)/part/views/rdet_part.lef
 signoff-top: signoff-part $(BUILD)/top/final.gds
 	signoff run signoff/rdet_top.toml -j $(CI_JOBS)
 
+# Every own check runs, and the target fails at the end if any of them failed
 signoff-own: signoff-top
-	scripts/flat_timing.sh
-	LEVEL=part openroad -no_init -exit -threads 1 scripts/physical_report.tcl
-	LEVEL=top openroad -no_init -exit -threads 1 scripts/physical_report.tcl
-	bash tests/xprop/run.sh build/signoff/rdet_top/layout/final.v build/signoff/rdet_part/layout/final.v
-	bash tests/scan_shift/run.sh build/flow/top/final.v build/flow/part/final.v
-	bash tests/sram_enable/run.sh
-	mkdir -p build/power/final
+	@failed=""; \
+	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	run scripts/flat_timing.sh; \
+	LEVEL=part run openroad -no_init -exit -threads 1 scripts/physical_report.tcl; \
+	LEVEL=top run openroad -no_init -exit -threads 1 scripts/physical_report.tcl; \
+	run bash tests/xprop/run.sh build/flow/top/final.v build/flow/part/final.v; \
+	run bash tests/scan_shift/run.sh build/flow/top/final.v build/flow/part/final.v; \
+	run bash tests/sram_enable/run.sh; \
+	mkdir -p build/power/final; \
 	LEVEL=top CORNER=typ DB=build/flow/top/eco.odb SPEF=build/power/final/rdet_top_typ.spef \
-	  openroad -no_init -exit -threads 4 tests/power/extract.tcl
-	bash tests/power/run.sh --top build/flow/top/final.v --part build/flow/part/final.v \
-	  --top-spef build/power/final/rdet_top_typ.spef --part-spef build/flow/part/views/rdet_part_typ.spef
+	  run openroad -no_init -exit -threads 4 tests/power/extract.tcl; \
+	run bash tests/power/run.sh --top build/flow/top/final.v --part build/flow/part/final.v \
+	  --top-spef build/power/final/rdet_top_typ.spef --part-spef build/flow/part/views/rdet_part_typ.spef; \
+	if [ -n "$$failed" ]; then echo -e "signoff-own: failed:$$failed"; exit 1; fi; \
+	echo "signoff-own: all own checks passed"
 
 # Each own check failing on its planted fault; every command passes only when its check fails
 .PHONY: own-faults

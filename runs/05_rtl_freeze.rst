@@ -153,6 +153,14 @@ is the second, with that correction and the pending rows of run 05::
    PASS  lvs          12 of 12 items passed
    PASS  rtl          6 of 6 items passed
    OPEN  mutants      1 of 2 items passed
+   PASS  drc          3 of 3 items passed, 3833 s
+   OPEN  levels       0 of 1 items passed
+           fail rdet_part: build/signoff/rdet_part/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        5 of 5 items passed
+   SIGNOFF OPEN rdet_top (not signed off): 25 passed; open: mutants, slack, clocks, electrical, levels
+
+Every miss is listed in ``signoff/pending``, and ``runs/signoff.csv`` holds the top's
+recorded figures.
 
 .. list-table::
    :header-rows: 1

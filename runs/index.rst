@@ -89,7 +89,7 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0.00
      - -0.362 (shift), +0.029 in func
      - 325, then 0 with channel blockages
-     - DRCPLACEHOLDER
+     - 0
      - 7.51 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
