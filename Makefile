@@ -65,8 +65,16 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constra
 	$$(call key,$(strip $(1) $(2) $(5)))
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	LEVEL=$(1) CORNERS="$(if $(5),$(5),slow)" $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
+	$(if $(filter $(2),$(MODE_HOLD_STAGES)),$(foreach mode,$(HOLD_MODES_$(1)),\
+	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) flow/hold_modes.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/$(2)_$(mode).log &&) true)
 endef
 REPAIR_CORNERS := slow fast
+
+# Test modes whose hold is repaired in sessions of their own after the clock tree, as each level's settings name them
+MODE_HOLD_STAGES := cts
+HOLD_MODES_part := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/part_settings.tcl)
+HOLD_MODES_top := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/top_settings.tcl)
 
 $(eval $(call stage,part,floorplan,flow/floorplan_part.tcl,$(BUILD)/part/synth.v))
 $(eval $(call stage,part,scan,flow/scan.tcl,$(BUILD)/part/floorplan.odb))
@@ -106,7 +114,7 @@ check-floorplan-fault: $(BUILD)/part/place.odb
 $(eval $(call stage,part,cts,flow/cts.tcl,$(BUILD)/part/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,grt,flow/grt.tcl,$(BUILD)/part/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,route,flow/route.tcl,$(BUILD)/part/grt.odb))
-$(eval $(call stage,part,eco,flow/eco.tcl,$(BUILD)/part/route.odb))
+$(eval $(call stage,part,eco,flow/eco.tcl,$(BUILD)/part/route.odb,$(REPAIR_CORNERS)))
 $(BUILD)/part/final.gds: $(BUILD)/part/eco.odb flow/gds.sh
 	LEVEL=part flow/gds.sh 2>&1 | tee $(BUILD)/part/gds.log
 
@@ -197,10 +205,10 @@ ci-early: $(BUILD)/part/place.odb
 # Top clock trees, routing and GDS
 # The top's tree and repairs read the partition's timing views
 PART_VIEW_LIBS := $(BUILD)/part/views/rdet_part_slow.lib $(BUILD)/part/views/rdet_part_fast.lib
-$(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
-$(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
-$(eval $(call stage,top,eco,flow/eco.tcl $(PART_VIEW_LIBS),$(BUILD)/top/route.odb))
+$(eval $(call stage,top,eco,flow/eco.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
 $(BUILD)/top/final.gds: $(BUILD)/top/eco.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 

@@ -80,10 +80,14 @@ set_max_delay 8.696 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n trst_n}]
 
 # Scan ports
-# Scan data is not captured with scan_en low, yet the scan inputs still reach the scan flops of three clocks.
-# Bound them by one core period in place of a tck budget, and drop hold, since no functional value passes.
-set_max_delay 8.696 -ignore_clock_latency -from [get_ports {scan_in[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
+set_input_delay {*}$tck_outside -max 22.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$tck_outside -min 0.0 [get_ports {scan_in[*]}]
+# A chain's first flop on clk_core takes its scan input as a crossing from tck, which is never captured while
+# scan_en is low. Bound the path by the port's 22 ns budget and one core period, and drop hold.
+set_max_delay 30.696 -ignore_clock_latency -from [get_ports {scan_in[*]}] -to [get_clocks clk_core]
+set_false_path -hold -from [get_ports {scan_in[*]}] -to [get_clocks clk_core]
+# The last flop of a chain drives its scan output whatever its clock, and no functional value passes.
+# Bound the output by one core period in place of a tck budget, and drop hold.
 set_max_delay 8.696 -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 

@@ -437,8 +437,26 @@ configurations hold it, with utilization between 53.5% and 54.5%, as goals.
    * - Routing
      - Metal2 to Metal5, tracks at 0.48 um (x) and 0.42 um (y)
    * - Grid
-     - Metal1 rails, TopMetal1 straps carrying the supply pins, Metal5 straps across
-       the macros' Metal4 supply pins
+     - Metal1 rails, TopMetal1 straps carrying the supply pins, Metal5 straps over the
+       rows and across the macros' Metal4 supply pins
+
+The partition's grid carries its supply on TopMetal1 straps (2.2 um wide, one pair every
+75.6 um) and Metal5 straps. The Metal1 rails reach the TopMetal1 straps through via
+stacks at every crossing. Over the macros, Metal5 straps (1.6 um, 15.12 um pitch) cross
+the macros' Metal4 supply pins and join TopMetal1. Over the rows, one pair of Metal5
+straps every 75.6 um joins the TopMetal1 straps at their crossings, so the grid is a
+mesh on both layers.
+
+The Metal5 straps over the rows are sized by routing, not by IR drop. The partition's
+share of the IR limit is 0.8% at full load, and run 05 measured 0.053% with TopMetal1
+alone, so the straps need carry little current. Metal5 is the partition's top
+horizontal layer and takes the long east-west routes beside the macro strips, so the
+straps are kept narrow. A 1.2 um strap and its spacing block 4 of the 0.42 um Metal5
+tracks, 8 tracks a pair in every 180, or 4.4%. Each strap lies centred between two
+rails, about 1 um from each. A strap that comes within reach of a rail's via stack
+removes that stack at every crossing, and pdngen then stops (PDN-0179, unable to repair
+the unconnected rails). A strap of any width from 0.6 um up failed where it lay over a rail,
+and straps of 2.0 um failed even when centred between rails.
 
 The top is 3,375.36 x 2,226.42 um (aspect 1.52). A 499.2 um spine runs north to south in
 the middle. Partition 0 lies south-west (MX), 1 north-west (R0), 2 north-east (MY) and

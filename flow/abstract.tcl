@@ -20,9 +20,7 @@ read_sdc $sdc_func
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$source ne "place"} {
   # Routed: extracted parasitics, also written for flat timing of the whole design
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $build/views/rdet_part_$corner.spef
-  read_spef $build/views/rdet_part_$corner.spef
+  extract_routed $build/views/rdet_part
 } else {
   estimate_parasitics -placement
 }

@@ -255,6 +255,58 @@ proc buffer_root_gates {} {
   estimate_parasitics -placement
 }
 
+# Give far clock pins on a leaf net buffers of their own
+# The builder's clusters can leave a few registers on a leaf net hundreds of microns from its buffer (the
+# frame fan-out registers beside the partitions' pins), where their clock slew passes the limit. Pins
+# farther than the reach from the driver are grouped by tile, and each group gets a buffer at its centre.
+proc buffer_far_clock_pins {reach tile} {
+  set block [ord::get_db_block]
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set tile_dbu [ord::microns_to_dbu $tile]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $reach_dbu} {
+        dict lappend groups "[expr {$x / $tile_dbu}] [expr {$y / $tile_dbu}]" $iterm
+      }
+    }
+    dict for {key iterms} $groups {
+      set buffer [odb::dbInst_create $block [clock_master $::clock_leaf_buffer] "clock_leaf_$count"]
+      set out [odb::dbNet_create $block "clock_leaf_${count}_net"]
+      $out setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        $iterm disconnect
+        $iterm connect $out
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $out
+      $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  estimate_parasitics -placement
+  puts "clock: $count leaf buffers for clock pins farther than $reach um from their driver"
+}
+
 # Balance the top's registers against the partitions' registers, then the TAP's and the register port's
 # registers against the muxed tree
 proc balance_top_clocks {} {
@@ -292,5 +344,6 @@ proc balance_top_clocks {} {
   set reg_pins [register_clock_pins [[$reg_clock_root findITerm X] getNet]]
   set reg_offset [expr {[mean_arrival [list u_reg_clock_mux.u_cell/A1]] - [mean_arrival [list u_reg_clock_mux.u_cell/A0]]}]
   delay_clock_root $reg_clock_root $reg_pins [expr {$shift_arrival - $reg_offset}]
+  buffer_far_clock_pins $::clock_leaf_reach $::clock_leaf_tile
   detailed_placement
 }

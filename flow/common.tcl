@@ -50,3 +50,37 @@ if {[llength $corners] > 1} {
 if {$level eq "top"} {
   read_lef build/flow/part/views/rdet_part.lef
 }
+
+# Extract the routed wires as sign-off does, and time them
+# The kit's rules and cut resistances are used, with capacitance 12% up at the slow corner and 12% down at
+# the fast one. The platform's RC script lowers the cut resistances tenfold for estimates, so the
+# technology LEF's values are set again first.
+proc extract_routed {spef_base} {
+  global kit corners
+  set layer ""
+  set type ""
+  foreach line [split [read [open $kit/sg13g2_stdcell/lef/sg13g2_tech.lef]] "\n"] {
+    if {[regexp {^LAYER\s+(\S+)} $line - layer]} {
+      set type ""
+    }
+    regexp {^\s*TYPE\s+(\S+)} $line - type
+    if {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.]+)} $line - ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+  }
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  set applied 1.0
+  foreach c $corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $c]
+    adjust_rc -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
+    set applied $scale
+    write_spef ${spef_base}_$c.spef
+  }
+  foreach c $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $c ${spef_base}_$c.spef
+    } else {
+      read_spef ${spef_base}_$c.spef
+    }
+  }
+}

@@ -3,6 +3,7 @@
 source flow/common.tcl
 read_db $build/place.odb
 read_sdc $sdc_func
+set_max_transition $max_data_transition [current_design]
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
@@ -111,6 +112,7 @@ if {$level eq "top"} {
 # Time the built tree: the SDC propagates clocks once the tree is built
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set_max_transition $max_data_transition [current_design]
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 report_clock_skew

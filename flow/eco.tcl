@@ -4,6 +4,7 @@ source flow/common.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set_max_transition $max_data_transition [current_design]
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
@@ -11,11 +12,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 set block [ord::get_db_block]
 
 # Time the routed wires
-# Sign-off reads the extraction at its largest RC, so the repair margins stay on.
-# The extraction reaches timing only through a SPEF that is read back.
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-write_spef $build/eco_routed.spef
-read_spef $build/eco_routed.spef
+extract_routed $build/eco_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -30,9 +27,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Sign-off extracts at the largest RC, which read the partition's adder paths 0.2 ns slower than this
-# extraction, so the routed repair aims 0.2 ns above the stage margin.
-repair_timing -setup -setup_margin [expr {$setup_margin + 0.2}] -skip_last_gasp
+# Aim above the stage margin by the tolerance between this timing and sign-off's
+repair_timing -setup -setup_margin [expr {$setup_margin + $signoff_tolerance}] -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -4,6 +4,7 @@ source flow/common.tcl
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
+set_max_transition $max_data_transition [current_design]
 unset_case_analysis [get_ports scan_en]
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells

@@ -36,8 +36,12 @@ set scan_exclude {}
 # Grid
 set grid_strap_layer Metal5
 set grid_pin_layer TopMetal1
+set row_strap_width 1.2
 
 # Placement
+# Data transitions are held to 1 ns, about 12% of the core period, well inside Liberty's 2.5 ns table
+# range, where delays grow steeply and noise margins shrink.
+set max_data_transition 1.0
 set slew_margin 20
 set cap_margin 20
 set place_density 0.60
@@ -51,6 +55,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set cts_options {}
 set setup_margin 0.05
+# The routed repair's timing and sign-off's agree within this tolerance on the same endpoints
+set signoff_tolerance 0.05
+set hold_modes {}
 set hold_margin 0.08
 
 # Global routing: crowding Metal2 slows the detailed router

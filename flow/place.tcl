@@ -3,6 +3,7 @@
 source flow/common.tcl
 read_db $build/global_place.odb
 read_sdc $sdc_func
+set_max_transition $max_data_transition [current_design]
 
 # Free scan_en, so that repair buffers its tree and later hold repair sees the shift paths
 unset_case_analysis [get_ports scan_en]

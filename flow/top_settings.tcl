@@ -6,12 +6,14 @@ set sdc_func constraints/rdet_top_func.sdc
 
 # Floorplan
 # Two partitions a side of a 500 um spine, a channel of seven rows between each pair (26.46 um,
-# inside the 30 um limit) and a 60 um margin below them for the register port.
+# inside the 30 um limit) and a margin below them for the register port. The margin is 22 rows (83.16 um),
+# which makes the die 3:2. Its rows widen the spine's foot, where the stream pins, the input and
+# output registers and the register port's nets meet.
 set core_margin_x 9.60
 set core_margin_y 7.56
 set spine_width 499.20
 set channel_height 26.46
-set register_margin 60.48
+set register_margin 83.16
 set partitions {u_part0 MX south west u_part1 R0 north west u_part2 MY north east u_part3 R180 south east}
 set dwell_macro RM_IHPSG13_1P_512x32_c2_bm_bist
 set queue_macro RM_IHPSG13_1P_256x32_c2_bm_bist
@@ -38,6 +40,9 @@ set scan_exclude {u_tap.* tdo_reg *.first_reg}
 set grid_pin_layer TopMetal2
 
 # Placement
+# Data transitions are held to 1 ns, about 12% of the core period, well inside Liberty's 2.5 ns table
+# range, where delays grow steeply and noise margins shrink.
+set max_data_transition 1.0
 # The antenna rounds after the routed repair add diodes to long nets, so the top keeps wider margins
 set slew_margin 50
 set cap_margin 50
@@ -55,6 +60,9 @@ set cts_buffer_distance 100
 # Sign-off extracts at the largest RC, which made the spine's long enable paths 0.6 ns slower than
 # the flow's extraction
 set setup_margin 0.6
+# The routed repair's timing and sign-off's agree within this tolerance on the same endpoints
+set signoff_tolerance 0.05
+set hold_modes {shift mbist}
 set hold_margin 0.08
 
 # Global routing: crowding Metal2 slows the detailed router
@@ -67,3 +75,8 @@ set clock_delay_buffer sg13g2_buf_2
 set clock_balance_percentile 0.9
 set clock_delay_guess 0.10
 set clock_delay_stage 0.07
+# A leaf buffer drives its clock pins over at most 150 um, which keeps their slew near 100 ps at the slow
+# corner, under the 150 ps limit with margin
+set clock_leaf_buffer sg13g2_buf_4
+set clock_leaf_reach 150.0
+set clock_leaf_tile 100.0
