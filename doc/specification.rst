@@ -480,3 +480,37 @@ below the centres), each VSS tap 27.83 um above its VDD tap.
 The partition's port budgets follow from registering both sides of its edge: each side
 gets half of the period less the setup uncertainty, (8.696 - 0.26) / 2 = 4.2 ns in
 ``func`` and ``mbist``, and (50 - 1.5) / 2 = 24 ns in ``shift``.
+
+Timing closure
+--------------
+
+Both levels are closed with OpenROAD against the sign-off corners: slow
+(1.08 V, 125 C) for setup and fast (1.32 V, -40 C) for hold, with the 5% derates that
+the constraints set. The flow reads the same cell Liberty as sign-off, the flow
+platform's copy of the kit's cells. The kit's later revision differs by 1% to 2% and
+put the flow's slack up to 0.25 ns below sign-off's at the top (run 05 databases).
+
+Before routing, the repairs time estimated wires and aim above zero by a stage margin,
+0.05 ns in the partition and 0.6 ns at the top, whose long spine paths the estimates
+read faster than the routed extraction. After routing, the wires are extracted as
+sign-off extracts them: the kit's extraction rules, the technology LEF's cut
+resistances, and capacitance 12% up at the slow corner and 12% down at the fast one.
+The SPEF is read before the constraints, so that the port budgets take their reference
+registers with the wires, and again after them. Timed in this way, the flow's slack and
+sign-off's agree within 0.002 ns on the 40 worst setup and hold endpoints of both levels
+(run 05 databases). The tolerance is set at 0.05 ns, and the routed repair aims that far
+above zero, because the nets that the repair touches are routed again afterwards and
+their new wires are not timed before sign-off.
+
+Every repair holds data transitions to 1 ns at the slow corner, about 12% of the core
+period. Liberty allows 2.5 ns, where a cell's delay grows steeply with its input
+transition and a slow edge is easily disturbed by a neighbour's switching. Leaf clock
+buffers drive their clock pins over at most 150 um, which keeps clock slew near 100 ps
+at the slow corner, under the 150 ps limit.
+
+Hold is repaired at the slow and fast corners with a margin of 0.08 ns in every mode.
+The functional constraints are repaired in each stage's own session. At the top,
+``shift`` and ``mbist`` each get a session of their own after the clock tree, since a
+session holds one mode's constraints. ``shift`` times the paths between the TAP's
+branch and the muxed core tree (the BIST select synchronizers), which ``func`` leaves
+to their synchronizers.

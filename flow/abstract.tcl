@@ -16,12 +16,15 @@ set ::block_views 1
 if {$source ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $sdc_func
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 if {$source ne "place"} {
   # Routed: extracted parasitics, also written for flat timing of the whole design
   extract_routed $build/views/rdet_part
+  read_routed $build/views/rdet_part
+  read_sdc $sdc_func
+  read_routed $build/views/rdet_part
 } else {
+  read_sdc $sdc_func
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
   estimate_parasitics -placement
 }
 write_timing_model -library_name rdet_part_$corner -cell_name rdet_part $build/views/rdet_part_$corner.lib

@@ -177,13 +177,15 @@ proc clock_branches {net} {
 }
 
 # Put a chain of delay buffers in front of some clock pins on one net
+# The chain's last buffer drives the pins, so it is a leaf buffer rather than a weak delay cell.
 proc delay_clock_pins {iterms count name} {
   set block [ord::get_db_block]
   set net [[lindex $iterms 0] getNet]
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set previous $net
   for {set index 0} {$index < $count} {incr index} {
-    set buffer [odb::dbInst_create $block [clock_master $::clock_delay_buffer] "${name}_$index"]
+    set master [expr {$index == $count - 1 ? $::clock_leaf_buffer : $::clock_delay_buffer}]
+    set buffer [odb::dbInst_create $block [clock_master $master] "${name}_$index"]
     set out [odb::dbNet_create $block "${name}_${index}_net"]
     $out setSigType CLOCK
     [$buffer findITerm A] connect $previous

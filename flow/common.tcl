@@ -27,9 +27,11 @@ if {[info exists ::env(CORNERS)]} {
   set corner [lindex $corners 0]
 }
 set corner_suffix [dict get $corner_suffixes $corner]
+# The cells' Liberty is the flow platform's copy of the kit's, the revision that sign-off reads. The kit's own
+# later revision differs by 1% to 2% and put the flow's slack up to 0.25 ns below sign-off's.
 proc read_corner_libs {corner args} {
   global kit sram_macros corner_suffixes sram_suffixes level
-  read_liberty {*}$args $kit/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $corner_suffixes $corner].lib
+  read_liberty {*}$args $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $corner_suffixes $corner].lib
   foreach macro $sram_macros {
     read_liberty {*}$args $kit/sg13g2_sram/lib/${macro}_[dict get $sram_suffixes $corner].lib
   }
@@ -51,7 +53,7 @@ if {$level eq "top"} {
   read_lef build/flow/part/views/rdet_part.lef
 }
 
-# Extract the routed wires as sign-off does, and time them
+# Extract the routed wires as sign-off does, one SPEF a corner
 # The kit's rules and cut resistances are used, with capacitance 12% up at the slow corner and 12% down at
 # the fast one. The platform's RC script lowers the cut resistances tenfold for estimates, so the
 # technology LEF's values are set again first.
@@ -69,13 +71,19 @@ proc extract_routed {spef_base} {
     }
   }
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set applied 1.0
   foreach c $corners {
+    # Scale from the extraction itself: adjust_rc does not compound
     set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $c]
-    adjust_rc -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
-    set applied $scale
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef ${spef_base}_$c.spef
   }
+}
+
+# Time each corner with its SPEF
+# Read again after the SDC, since the port budgets' reference registers are chosen with the wires, and a load
+# set later is timed wrongly until the SPEF is read again.
+proc read_routed {spef_base} {
+  global corners
   foreach c $corners {
     if {[llength $corners] > 1} {
       read_spef -corner $c ${spef_base}_$c.spef

@@ -3,16 +3,18 @@
 source flow/common.tcl
 read_db $build/route.odb
 set ::clock_tree_built 1
+
+# Time the routed wires
+extract_routed $build/eco_routed
+read_routed $build/eco_routed
 read_sdc $sdc_func
 set_max_transition $max_data_transition [current_design]
 unset_case_analysis [get_ports scan_en]
+read_routed $build/eco_routed
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
-
-# Time the routed wires
-extract_routed $build/eco_routed
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
 report_worst_slack -min
@@ -27,8 +29,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-# Aim above the stage margin by the tolerance between this timing and sign-off's
-repair_timing -setup -setup_margin [expr {$setup_margin + $signoff_tolerance}] -skip_last_gasp
+# Aim above zero by the tolerance between this timing and sign-off's
+# The earlier stages' margin covers estimated wires, which this extraction replaces.
+repair_timing -setup -setup_margin $signoff_tolerance -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -22,7 +22,7 @@ set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
 set pair_pitch [expr {round($die_height / 2 / 20 * 100) / 100.0}]
 set strap_width 6.0
 set tap_row [expr {$die_height / 4}]
-set offset [expr {round((fmod($tap_row - $core_y0, $pair_pitch) - $strap_width / 2) * 100) / 100.0}]
+set offset [expr {round(fmod($tap_row - $core_y0, $pair_pitch) * 100) / 100.0}]
 set spacing [expr {floor(($pair_pitch / 2 - $strap_width) * 100) / 100.0}]
 
 # Build the core grid with supply pins on TopMetal2

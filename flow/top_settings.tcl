@@ -57,8 +57,8 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
-# Sign-off extracts at the largest RC, which made the spine's long enable paths 0.6 ns slower than
-# the flow's extraction
+# Placement and the tree time estimated wires, which read the spine's long enable paths faster than the
+# routed extraction, so the repairs before routing aim 0.6 ns above zero
 set setup_margin 0.6
 # The routed repair's timing and sign-off's agree within this tolerance on the same endpoints
 set signoff_tolerance 0.05
@@ -75,8 +75,8 @@ set clock_delay_buffer sg13g2_buf_2
 set clock_balance_percentile 0.9
 set clock_delay_guess 0.10
 set clock_delay_stage 0.07
-# A leaf buffer drives its clock pins over at most 150 um, which keeps their slew near 100 ps at the slow
-# corner, under the 150 ps limit with margin
+# A leaf buffer drives its clock pins over at most 100 um, which keeps their slew under the 150 ps limit
+# at the slow corner, where slews are about half as long again as at the typical corner that the limit binds
 set clock_leaf_buffer sg13g2_buf_4
-set clock_leaf_reach 150.0
+set clock_leaf_reach 100.0
 set clock_leaf_tile 100.0

@@ -18,6 +18,8 @@ usage: scripts/flat_timing.sh [options]
   --part-spef PATTERN    partition parasitics, read once for each partition, none, or extract (with --part-db)
   --placed               both netlists from build/flow/{top,part}/place.odb, no parasitics
   --clocks KIND          ideal or propagated (default propagated with both parasitics, else ideal)
+  --cells SOURCE         standard-cell Liberty: signoff (the platform's copy that sign-off reads, default)
+                         or kit (the kit's own release in PDK_ROOT)
   --modes LIST           default "func shift mbist"
   --corners LIST         default "slow fast"
   --sdc FILE             read this SDC in place of each mode's own
@@ -36,6 +38,7 @@ part_db=""
 top_spef=build/signoff/rdet_top/parasitics/CORNER.spef
 part_spef=build/signoff/rdet_part/parasitics/CORNER.spef
 clocks=""
+cells=signoff
 modes="func shift mbist"
 corners="slow fast"
 sdc_override=""
@@ -55,6 +58,7 @@ while [ $# -gt 0 ]; do
     --placed) top_db=build/flow/top/place.odb; part_db=build/flow/part/place.odb
               top_spef=none; part_spef=none; shift ;;
     --clocks) clocks=$2; shift 2 ;;
+    --cells) cells=$2; shift 2 ;;
     --modes) modes=$2; shift 2 ;;
     --corners) corners=$2; shift 2 ;;
     --sdc) sdc_override=$2; shift 2 ;;
@@ -64,6 +68,10 @@ while [ $# -gt 0 ]; do
     *) usage ;;
   esac
 done
+case $cells in
+  signoff|kit) ;;
+  *) echo "flat: --cells takes signoff or kit"; exit 1 ;;
+esac
 case $expect_fail in
   ""|setup|hold|unconstrained) ;;
   *) echo "flat: --expect-fail takes setup, hold or unconstrained"; exit 1 ;;
@@ -143,9 +151,11 @@ case $clocks in
   *) echo "flat: --clocks takes ideal or propagated"; exit 1 ;;
 esac
 echo "flat: top $top_netlist, partition $part_netlist"
-echo "flat: top parasitics $top_spef, partition parasitics $part_spef, clocks $clocks"
+echo "flat: top parasitics $top_spef, partition parasitics $part_spef, clocks $clocks, cells from $cells"
 
 # Run one session for each mode and corner, four at a time
+# A session takes a few minutes, so one that runs for half an hour has gone wrong.
+session_limit=1800
 start=$SECONDS
 sessions=()
 for mode in $modes; do
@@ -157,15 +167,21 @@ for mode in $modes; do
     [ "$top_spef" = none ] || top_file=${top_spef//CORNER/$(corner_name $corner)}
     [ "$part_spef" = none ] || part_file=${part_spef//CORNER/$(corner_name $corner)}
     echo "flat: starting $mode at $corner"
+    rm -f "$out/$session.log" "$out/$session.status"
     (
       code=0
+      begun=$SECONDS
       FLAT_MODE=$mode FLAT_CORNER=$corner FLAT_TOP_NETLIST=$top_netlist FLAT_PART_NETLIST=$part_netlist \
         FLAT_TOP_SPEF=$top_file FLAT_PART_SPEF=$part_file FLAT_PROPAGATED=$propagated FLAT_PATHS=$paths \
-        FLAT_SDC=${sdc_override:-constraints/rdet_top_$mode.sdc} FLAT_LOG=$out/$session.log \
-        timeout 3600 sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
+        FLAT_CELLS=$cells FLAT_SDC=${sdc_override:-constraints/rdet_top_$mode.sdc} FLAT_LOG=$out/$session.log \
+        timeout $session_limit sta -no_init -no_splash -threads 1 -exit scripts/flat_timing.tcl \
         > "$out/$session.log" 2>&1 || code=$?
       echo $code > "$out/$session.status"
-      echo "flat: $mode at $corner finished (exit $code)"
+      if [ $code -eq 124 ]; then
+        echo "flat: $mode at $corner timed out after $session_limit s"
+      else
+        echo "flat: $mode at $corner finished in $((SECONDS - begun)) s (exit $code)"
+      fi
     ) &
     while [ "$(jobs -rp | wc -l)" -ge $jobs ]; do
       sleep 2
@@ -180,10 +196,17 @@ failures=0
 printf '\n%-6s %-5s %9s %10s %9s %10s %14s  %s\n' mode corner "setup WNS" "setup TNS" "hold WNS" "hold TNS" unconstrained verdict
 for session in "${sessions[@]}"; do
   log=$out/$session.log
+  if [ ! -s "$log" ] || [ ! -s "$out/$session.status" ]; then
+    printf '%-6s %-5s %s\n' "${session%_*}" "${session#*_}" "FAIL, no log or exit status in $out"
+    failures=$((failures + 1))
+    continue
+  fi
   code=$(cat "$out/$session.status")
   result=$(grep '^flat: RESULT ' "$log" || true)
   if [ -z "$result" ]; then
-    printf '%-6s %-5s %s\n' "${session%_*}" "${session#*_}" "no result (exit $code), see $log"
+    why="exit $code"
+    [ "$code" -eq 124 ] && why="timed out"
+    printf '%-6s %-5s %s\n' "${session%_*}" "${session#*_}" "FAIL, no result ($why), see $log"
     grep -E '^flat: ERROR|^Error' "$log" | head -3 | sed 's/^/    /'
     failures=$((failures + 1))
     continue
@@ -195,12 +218,18 @@ for session in "${sessions[@]}"; do
     failures=$((failures + 1))
   fi
 
-  # Count STA errors and constraints that match nothing
+  # Count STA errors, constraints that match nothing and missing path reports
+  # Each session reports the worst setup and hold path of the design and of the partition pins.
   errors=$(grep -c -E '^Error|^\[ERROR' "$log" || true)
   unmatched=$(grep -c -E '^Warning.*(not found|matches nothing|not connected)' "$log" || true)
+  reports=$(grep -c '^Startpoint: ' "$log" || true)
+  boundary=$(grep -c -E '^flat: worst (setup|hold) slack at the partition pins' "$log" || true)
   if [ "$errors" -ne 0 ] || [ "$unmatched" -ne 0 ]; then
-    [ $verdict = FAIL ] || failures=$((failures + 1))
+    [ "$verdict" = FAIL ] || failures=$((failures + 1))
     verdict="FAIL ($errors errors, $unmatched unmatched objects)"
+  elif [ "$reports" -lt 4 ] || [ "$boundary" -ne 2 ]; then
+    [ "$verdict" = FAIL ] || failures=$((failures + 1))
+    verdict="FAIL ($reports of 4 path reports, $boundary of 2 boundary lists)"
   fi
   printf '%-6s %-5s %9.3f %10.3f %9.3f %10.3f %14d  %s\n' "$mode" "$corner" "$setup_wns" "$setup_tns" \
     "$hold_wns" "$hold_tns" "$unconstrained" "$verdict"

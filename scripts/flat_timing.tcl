@@ -39,11 +39,17 @@ proc run {what script} {
 }
 
 # Read the corner's cells and memories
+# Sign-off reads the standard cells of release 0.1.3, as the platform carries them. The kit's release 0.1.4
+# gives each input pin a capacitance range, which the timer takes at its high end on late paths and its low
+# end on early ones, and that alone moved the top's worst setup path of run 05 by 0.18 ns at the slow corner.
 # The memories have no -40 C views, so the fast corner takes their -55 C ones.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib]
+set cell_library [dict get [list \
+  signoff $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$cell_suffix.lib \
+  kit $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib] $::env(FLAT_CELLS)]
+set libraries [list $cell_library]
 foreach macro $sram_macros {
   lappend libraries $kit/sg13g2_sram/lib/${macro}_$sram_suffix.lib
 }
@@ -136,46 +142,54 @@ if {[regexp {There (?:is|are) (\d+) unconstrained endpoints?} $text -> count]} {
 }
 puts "flat: unconstrained endpoints $unconstrained"
 
-# List the worst paths that cross a partition boundary
-proc owner {name} {
-  if {[regexp {^(u_part[0-3])/} $name -> partition]} {
-    return $partition
-  }
-  return top
-}
-# Take the data pins only: searched through the clock pin, shift never ended within an hour
-set boundary {}
-foreach pin [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]] {
-  if {[get_property $pin lib_pin_name] ne "clk_core"} {
-    lappend boundary $pin
-  }
-}
-# List the boundary paths in the functional modes only
-# In shift, where tck clocks every register, the search through the boundary ran past an hour; the
-# verdict rests on the whole design's WNS and TNS above, which take under a minute.
-set boundary_checks {setup max hold min}
-if {$mode eq "shift"} {
-  puts "flat: boundary paths are not listed in shift"
-  set boundary_checks {}
-}
-foreach {check side} $boundary_checks {
-  puts "flat: worst $check paths across a partition boundary (slack, start, end)"
-  run "boundary $check paths" {
-    set paths [find_timing_paths -path_delay $side -through $boundary -group_path_count $path_count \
-      -endpoint_path_count 1 -sort_by_slack]
-  }
-  if {[llength $paths] == 0} {
-    fail "no $check path crosses a partition boundary"
-  }
-  foreach path $paths {
-    set start [get_full_name [get_property $path startpoint]]
-    set end [get_full_name [get_property $path endpoint]]
-    puts [format "  %7.3f  %-8s %-56s %-8s %s" [get_property $path slack] [owner $start] $start [owner $end] $end]
+# Time every partition pin at its loads across the boundary
+# Only paths through the pin reach those loads, so their slack is the pin's. A search with -through on all
+# partition pins ran past an hour in shift, where the scan chains cross every partition twice.
+set crossings {max {} min {}}
+set boundary_count 0
+foreach partition $partitions {
+  foreach pin [get_pins -quiet $partition/*] {
+    if {[get_property $pin lib_pin_name] eq "clk_core"} {
+      continue
+    }
+    incr boundary_count
+    set inward [expr {[get_property $pin direction] eq "input"}]
+    set loads [[get_nets -of_objects $pin] connected_pin_iterator]
+    while {[$loads has_next]} {
+      set load [$loads next]
+      if {![$load is_leaf] || ![$load is_load]
+          || [string match $partition/* [get_full_name $load]] != $inward} {
+        continue
+      }
+      foreach side {max min} {
+        set slack [get_property $load slack_$side]
+        if {[string is double -strict $slack] && abs($slack) < 1e20} {
+          dict lappend crossings $side [list $slack [get_full_name $pin] [get_full_name $load]]
+        }
+      }
+    }
+    $loads finish
   }
 }
-if {[llength $boundary_checks]} {
-  report_checks -path_delay max -through $boundary -format full_clock_expanded -fields {fanout cap slew}
-  report_checks -path_delay min -through $boundary -format full_clock_expanded -fields {fanout cap slew}
+if {$boundary_count == 0} {
+  fail "no partition pins found"
+}
+
+# List the worst crossings and report the worst path of each check
+foreach {check side} {setup max hold min} {
+  set rows [lsort -real -index 0 [dict get $crossings $side]]
+  if {[llength $rows] == 0} {
+    fail "no timed $check path crosses a partition boundary"
+  }
+  puts "flat: worst $check slack at the partition pins, [llength $rows] timed loads of $boundary_count pins\
+    (slack, pin, load across it)"
+  foreach row [lrange $rows 0 [expr {$path_count - 1}]] {
+    puts [format "  %7.3f  %-40s %s" {*}$row]
+  }
+  run "boundary $check report" {
+    report_checks -path_delay $side -through [get_pins [lindex $rows 0 2]] -format full_clock_expanded \
+      -fields {fanout cap slew}
+  }
 }
 
 # Judge the session

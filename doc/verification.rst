@@ -1,0 +1,188 @@
+Verification
+============
+
+The reference model in ``model/`` follows the specification bit for bit, and the
+testbench compares the design with it. Sign-off then judges each level from the RTL to
+the GDS. Where sign-off measures nothing, for instance across the hierarchy or in scan
+shift, a check of the project stands in, and each such check is shown to fail on a
+planted fault. Figures on this page come from run 05 unless stated otherwise.
+
+Reference model and testbench
+-----------------------------
+
+``model/rdet_model.py`` models both levels at the ports and registers. Its self-test
+(``model/test_model.py``, in ``make ci``) checks each unit on small cases, among them the
+scan-modulation cases of the design review (an empty channel, a steady, a rotating and a
+switched-on emitter). ``model/gen_cases.py`` writes the 13 bench cases in ``tests/cases``
+from fixed seeds. A case holds the frames, the
+register writes, the reads with their expected data and the expected reports.
+
+The self-checking testbench in ``tb/`` drives the frame stream, the register port and the
+TAP, and checks every report and read against the case. It runs these tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Test
+     - Contents
+   * - ``workload``
+     - Full load, frames back to back. Gives the frame cadence (12 cycles) and the
+       full-load window for the power check.
+   * - ``partial``, ``idle``
+     - Partial load, and a long gap without frames. Give the power check's other windows.
+   * - ``cases``
+     - The other ten cases in three groups (``early``, ``same_frame``, ``queue_full``,
+       ``template``, ``hist_bin``, ``enable``, ``epoch``, ``scan``, ``pulse_gap``,
+       ``complex_taps``)
+   * - ``regs``
+     - The top's and the partitions' registers, broadcast and unmapped addresses,
+       template loads, back-to-back requests
+   * - ``resets``
+     - Each reset alone and all three together at their least lengths, and random sets
+       of resets in traffic (seeds 1 and 2)
+   * - ``mbist``
+     - IDCODE and BYPASS, BIST runs on a quiet core and in traffic, a core reset and a TAP
+       reset during a run
+
+Each test prints ``BENCH PASS`` or the failing compare. Sign-off runs the tests with
+coverage, on mutants and on the final netlists. At RTL freeze (commit 450d912) the bench
+covered 99.1% of lines and 98.6% of branches in the partition and 99.2% and 97.2% at the
+top.
+
+Sign-off
+--------
+
+``make signoff`` builds both levels to GDS and runs ``signoff`` on the partition and then
+on the top. Its checks cover the bench, coverage, mutants and gate-level simulation,
+equivalence and register correspondence with the RTL, crossings, placement, the grid,
+routing and antennas, power and IR drop, DRC and LVS, timing in ``func``, ``shift`` and
+``mbist`` at three corners with its clocks, electrical limits and constraints, the
+committed views, the levels below, the outline goals and the run record. ``make ci``
+runs the functional checks, and the early sign-off of the placed partition and of the
+top's synthesis. Only SIGNOFF PASS
+signs a level off. Run 05 gave SIGNOFF OPEN at both levels, and its open items are listed
+in the run record (Run 05: RTL freeze and the second full pass).
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 14 26
+
+   * - Check
+     - What it holds
+     - Run by
+     - Planted fault
+   * - Four-state reset, ``tests/xprop``
+     - In Icarus, with the kit's models, no unknown value on ``frm_tready``,
+       ``rpt_tvalid``, ``scan_out``, ``reg_ack``, ``tdo`` or on read data and report data
+       once the resets have acted, over 4,400 frames with register reads
+     - ``make ci`` (RTL), ``make signoff`` (both final netlists)
+     - The partition's histograms are not cleared after reset
+   * - BIST stuck cell, ``tests/bist_stuck``
+     - The BIST engines pass clean macros and set the fail bit of a macro with a stuck
+       cell (descriptor, histogram and report queue models), also after an aborted run
+     - ``make ci``
+     - Built in, the stuck-cell macro models
+   * - Memory enables, ``tests/sram_enable``
+     - No macro port is enabled in a cycle without a read or write, in the ``workload``,
+       ``partial``, ``idle`` and ``mbist`` tests, and every port is used
+     - ``make ci``, ``make signoff``
+     - The single-port wrapper's enable held high
+   * - Scan shift, ``tests/scan_shift``
+     - The ten chains traced through both final netlists, each scan flop on one chain,
+       and each chain flushed with zeros, ones and random bits (Verilator) and in a
+       four-state window (Icarus)
+     - ``make signoff``
+     - An open scan link, a flop that captures in shift, two swapped links
+   * - Power ratios, ``tests/power``
+     - On the flat routed netlists with parasitics, idle and partial-load standard-cell
+       power at most 15% and 40% of full load, and at least 90% of flops behind a clock
+       gate, flat and in each level
+     - ``make signoff``
+     - Eight bad inputs, run by ``tests/power/faults.sh`` (seven without ``--slow``)
+   * - Flat timing, ``scripts/flat_timing.sh``
+     - Setup and hold across the hierarchy, the top's netlist with the partition's in all
+       four places, in every mode at the slow and fast corners, and no unconstrained
+       endpoint
+     - ``make signoff``
+     - 5 ns of setup uncertainty on ``clk_core``
+   * - Physical figures, ``scripts/physical_report.tcl``
+     - Partition utilization from 52% to 56%, channels between partitions at most 30 um,
+       and the clock insertion delay and skew of each clock, reported
+     - ``make signoff``
+     - ``u_part1`` moved 10 um north
+   * - Floorplan, ``scripts/check_floorplan.tcl``
+     - The placed partition's macros, pin edge and layer, supply layer, routing layers
+       and scan chains
+     - ``make ci``
+     - The partition's pins moved west onto Metal4
+
+``make own-faults`` runs each planted fault above except those of the stuck-cell and
+power checks, and passes only when each check fails in the way its fault file states. It
+passed after run 05, on that run's placed databases. The stuck-cell test carries its
+faults in its macro models, and the power faults reuse a passing power run, so they run
+apart::
+
+   tests/power/faults.sh --from build/power/run
+
+After run 05 the seven cases without ``--slow`` failed as required on that run's files.
+
+Results
+~~~~~~~
+
+The results are from run 05's final netlists, databases and sign-off's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Check
+     - Result
+     - Verdict
+   * - Four-state reset
+     - 4,400 frames on both final netlists, 1 ns register output delay, 1,189 s
+     - pass
+   * - BIST stuck cell
+     - Five cases, a partition's engine done in 24,580 cycles and the top's in 18,436
+       (not part of run 05, measured with ``tests/bist_stuck/run.sh`` on the frozen RTL,
+       28 s)
+     - pass
+   * - Memory enables
+     - No idle enable in 1,460,511 enable cycles of 14 ports
+     - pass
+   * - Scan shift
+     - Chains 0 to 7 with 2,151 and 2,152 flops, chains 8 and 9 with 2,496 flops and a
+       lockup latch each, 250 s
+     - pass
+   * - Power ratios
+     - Idle 7.65 mW (8.5%) and partial load 28.69 mW (31.8%) against 90.12 mW, 98.9% of
+       flops behind a clock gate
+     - pass
+   * - Flat timing
+     - ``func`` and ``mbist`` setup -0.143 ns at the slow corner, ``shift`` hold
+       -0.429 ns at the slow corner, 10 unconstrained scan inputs in ``func`` and
+       ``mbist``
+     - fail
+   * - Physical figures
+     - Partition 54.2%, channels 26.46 um, partition ``clk_core`` insertion 1.36 to
+       2.40 ns, top ``clk_core`` 1.46 to 4.49 ns
+     - pass
+
+The worst flat setup path (``frame_time[0]_reg`` to the report queue's ``wdata[15]_reg``)
+lies in the top alone, and sign-off's slack check of the top passes it. The difference is
+not explained yet. The flat ``shift`` hold miss is the BIST select synchronizer that
+sign-off also reports.
+
+Limits of the checks
+~~~~~~~~~~~~~~~~~~~~
+
+The scan and power simulations have no delays, so they check connections and the order
+of clock edges, and count no glitches. Shift timing is left to static timing in
+``shift``, and capture with ``scan_en`` at 0 is not simulated. The power check runs at the
+typical corner in ``func`` only, with one SPEF for all four partitions, and reports the
+SRAMs without judging them. The flat timing reads sign-off's parasitics and the top's
+SDC, and in ``shift`` it lists no paths through the partitions' pins, since that search
+ran past an hour.
