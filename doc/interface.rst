@@ -434,8 +434,13 @@ Capture-IR loads ``0001``.
 
 A BIST run starts when ``run`` is written 1 and is ended, or aborted, when it is
 written 0 or the TAP is reset. ``done`` is 1 when every selected engine has finished,
-and ``fail`` bits are valid only then. They keep their values until the next run starts.
-A macro that is not selected is not tested and its ``fail`` bit reads 0.
+and the ``fail`` bits are final only then. They keep their values until the next run
+starts. A macro that is not selected is not tested and its ``fail`` bit reads 0.
+
+Before ``done``, a ``fail`` bit reads 1 only for a macro with a fault, either one that
+this run has found or, for a few core cycles after the start, one that the run before
+it found. On fault-free macros every ``fail`` bit therefore reads 0 for the whole of a
+run, including the run that follows an aborted one.
 
 A run holds the functional logic of the top and of all four partitions in reset, as a
 core reset does, configuration registers included. ``frm_tready`` and ``rpt_tvalid``

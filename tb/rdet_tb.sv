@@ -10,11 +10,14 @@ module rdet_tb;
   localparam real TCK_PERIOD = 50.0;
   // BIST takes hold within this time of its Update-DR, through the synchronizers of both domains
   localparam real BIST_HOLD_DELAY = 200.0;
+  // A core cycle longer than a status scan, so that every core cycle of a run is captured
+  localparam real SLOW_CORE_PERIOD = 1000.0;
   localparam longint unsigned DWELL_FRAMES = 4096;
   localparam longint unsigned IDLE_SETTLE_CYCLES = 2000;
 
   // Run options
   real core_period;
+  real nominal_core_period;
   string test_name;
   string case_dir;
   int unsigned seed;
@@ -65,6 +68,7 @@ module rdet_tb;
   int unsigned idle_reports;
   realtime idle_start_time;
   realtime idle_end_time;
+  real bist_hold_delay;
 
   // Design
   rdet_top dut (
@@ -140,6 +144,7 @@ module rdet_tb;
   initial begin
     core_period = 8.696;
     void'($value$plusargs("period_ns=%f", core_period));
+    nominal_core_period = core_period;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("case_dir=%s", case_dir))
@@ -173,6 +178,7 @@ module rdet_tb;
     trst_n = 1'b1;
     bist_hold = 1'b0;
     bist_window = 1'b0;
+    bist_hold_delay = BIST_HOLD_DELAY;
     reset_epoch = 0;
     frame_traffic_on = 1'b0;
     frame_traffic_running = 1'b0;
@@ -1180,7 +1186,7 @@ module rdet_tb;
             #(TCK_PERIOD / 2.0);
             reports.policy = reports.HOST_READY;
           end
-          #(BIST_HOLD_DELAY);
+          #(bist_hold_delay);
           bist_hold = bist_window;
         end else begin
           bist_hold = 1'b0;
@@ -1222,6 +1228,21 @@ module rdet_tb;
     else if (out[10:1] !== 10'h0)
       fail($sformatf("%s: BIST fail bits %b", name, out[10:1]));
     $display("%s: done after %0d polls, status %b", name, polls, out[10:0]);
+  endtask
+
+  // Poll MBIST_STATUS back to back and check that no fail bit rises on the fault-free macros
+  task automatic mbist_watch(input string name, input int polls);
+    logic [3:0] captured;
+    logic [63:0] out;
+    tap.shift_ir(IR_MBIST_STATUS, captured);
+    for (int i = 0; i < polls; i++) begin
+      tap.shift_dr(11, 64'h0, out);
+      if (out[10:1] !== 10'h0) begin
+        fail($sformatf("%s: MBIST_STATUS fail bits %b at poll %0d of the run", name, out[10:1], i));
+        return;
+      end
+    end
+    $display("%s: no fail bit in %0d polls from the start", name, polls);
   endtask
 
   task automatic test_mbist();
@@ -1390,11 +1411,13 @@ module rdet_tb;
     run_plan();
 
     // TAP reset in mid-BIST aborts the run
+    // The abort lands in the partition engines' checkerboard read pass, where a compare left over
+    // from the abort would set a fail bit for the next run to show.
     $display("mbist: TAP reset during a run");
     reports.expect_no_more();
     start_frame_traffic();
     mbist_write(6'h3F);
-    #(run_length / 2.0 + random_ns(TCK_PERIOD));
+    #(0.4 * engine_length[1] + random_ns(TCK_PERIOD));
     bist_hold = 1'b0;
     frames.restart_clear(frames.cycle);
     pulse_resets(1'b0, 1'b0, 1'b1, 0.0, 0.0, RESET_TAP_MIN_NS);
@@ -1411,9 +1434,15 @@ module rdet_tb;
     check_core_defaults("after an aborted run");
     check_frame_time("after an aborted run");
 
-    // A full run passes after the abort
-    $display("mbist: run after the abort");
+    // A full run passes after the abort, with its status watched from the first core cycle
+    $display("mbist: run after the abort on a %0.0f ns core clock", SLOW_CORE_PERIOD);
+    core_period = SLOW_CORE_PERIOD;
+    bist_hold_delay = BIST_HOLD_DELAY + 8.0 * SLOW_CORE_PERIOD;
+    core_cycles(2);
     mbist_write(6'h3F);
+    mbist_watch("mbist after an abort", 40);
+    core_period = nominal_core_period;
+    bist_hold_delay = BIST_HOLD_DELAY;
     mbist_wait("mbist after an abort", finish);
     mbist_write(6'h3E);
     wait (!bist_window);
