@@ -219,6 +219,9 @@ top-grt: $(BUILD)/top/grt.odb
 top-route: $(BUILD)/top/route.odb
 top-gds: $(BUILD)/top/final.gds
 
+# Hand-off views
+include flow/views.mk
+
 # Full sign-off: both levels to GDS, the sign-off command at each, then the project's own checks
 # The partition's run stays in its default folder, where the top's levels check finds it.
 .PHONY: signoff signoff-part signoff-top signoff-own

@@ -66,7 +66,9 @@ set hold_modes {shift mbist}
 set hold_margin 0.08
 
 # Global routing: crowding Metal2 slows the detailed router
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# The spine's middle, where the clock gates and their trees meet, overflowed after the repair with Metal2
+# and Metal3 held to 35% and 50% of their tracks, so the top keeps 40% and 60% of them.
+set layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Clock roots: the tree builder leaves the partitions' insertion delay to the flow
 set cts_options {-no_insertion_delay}

@@ -92,5 +92,16 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 7.51 mm2 die
 
+   * - 06
+     - 9fccabe
+     - ``rdet_part``
+     - GDS, sign-off (PASS)
+     - +0.047
+     - 0.00
+     - +0.048 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
-:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`.
+:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`.
