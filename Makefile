@@ -66,13 +66,16 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constra
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	LEVEL=$(1) CORNERS="$(if $(5),$(5),slow)" $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
 	$(if $(filter $(2),$(MODE_HOLD_STAGES)),$(foreach mode,$(HOLD_MODES_$(1)),\
-	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) flow/hold_modes.tcl 2>&1 \
+	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) $(MODE_HOLD_SCRIPT_$(2)) 2>&1 \
 	    | tee $(BUILD)/$(1)/$(2)_$(mode).log &&) true)
 endef
 REPAIR_CORNERS := slow fast
 
-# Test modes whose hold is repaired in sessions of their own after the clock tree, as each level's settings name them
-MODE_HOLD_STAGES := cts
+# Test modes whose hold is repaired in sessions of their own, as each level's settings name them: after the
+# clock tree on estimated wires, and after the functional repair on the routed database
+MODE_HOLD_STAGES := cts eco
+MODE_HOLD_SCRIPT_cts := flow/hold_modes.tcl
+MODE_HOLD_SCRIPT_eco := flow/eco_modes.tcl
 HOLD_MODES_part := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/part_settings.tcl)
 HOLD_MODES_top := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/top_settings.tcl)
 
@@ -208,7 +211,7 @@ PART_VIEW_LIBS := $(BUILD)/part/views/rdet_part_slow.lib $(BUILD)/part/views/rde
 $(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
-$(eval $(call stage,top,eco,flow/eco.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,eco,flow/eco.tcl flow/eco_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
 $(BUILD)/top/final.gds: $(BUILD)/top/eco.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 
@@ -228,11 +231,14 @@ include flow/views.mk
 signoff: signoff-part signoff-top signoff-own
 	@echo "signoff: all levels and own checks ran"
 
-signoff-part: $(BUILD)/part/final.gds $(BUILD)/part/views/rdet_part.lef
-	signoff run signoff/rdet_part.toml -j $(CI_JOBS)
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
-signoff-top: signoff-part $(BUILD)/top/final.gds
-	signoff run signoff/rdet_top.toml -j $(CI_JOBS)
+signoff-part: $(BUILD)/part/final.gds $(BUILD)/part/views/rdet_part.lef $(VIEWS)/rdet_part/rdet_part.gds
+	signoff run signoff/rdet_part.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
+
+signoff-top: signoff-part $(BUILD)/top/final.gds $(VIEWS)/SHA256SUMS
+	signoff run signoff/rdet_top.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and the target fails at the end if any of them failed
 signoff-own: signoff-top
@@ -244,6 +250,7 @@ signoff-own: signoff-top
 	run bash tests/xprop/run.sh build/flow/top/final.v build/flow/part/final.v; \
 	run bash tests/scan_shift/run.sh build/flow/top/final.v build/flow/part/final.v; \
 	run bash tests/sram_enable/run.sh; \
+	run $(MAKE) --no-print-directory views-check; \
 	mkdir -p build/power/final; \
 	LEVEL=top CORNER=typ DB=build/flow/top/eco.odb SPEF=build/power/final/rdet_top_typ.spef \
 	  run openroad -no_init -exit -threads 4 tests/power/extract.tcl; \

@@ -28,7 +28,21 @@ foreach inst [$block getInsts] {
 # Repair slew, load and hold with the routed parasitics
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair slew and load on estimated wires where the settings ask for it, then time the extraction again
+# The nets that this repair splits have no extracted wires, and timed with none the repair sized their
+# buffers for no wire at all (run 06 top: a sg13g2_buf_1 at 414 fF once routed). After the estimate, the
+# resizer also estimates each net that it changes later.
+if {[info exists eco_design_on_estimate] && $eco_design_on_estimate} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  read_routed $build/eco_routed
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+}
+
 # Aim above zero by the tolerance between this timing and sign-off's
 # The earlier stages' margin covers estimated wires, which this extraction replaces.
 repair_timing -setup -setup_margin $signoff_tolerance -skip_last_gasp
@@ -75,6 +89,13 @@ check_antennas -report_file $build/eco_antennas.rpt
 filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
+
+# Report slew and load on the final wires
+extract_routed $build/eco_final
+read_routed $build/eco_final
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max
+report_worst_slack -min
 
 report_design_area
 write_db $build/eco.odb

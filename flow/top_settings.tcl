@@ -64,6 +64,7 @@ set setup_margin 0.6
 set signoff_tolerance 0.05
 set hold_modes {shift mbist}
 set hold_margin 0.08
+set eco_design_on_estimate 1
 
 # Global routing: crowding Metal2 slows the detailed router
 # The spine's middle, where the clock gates and their trees meet, overflowed after the repair with Metal2

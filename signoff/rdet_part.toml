@@ -79,3 +79,16 @@ max = 1047.07
 figure = "utilisation_pct"
 min = 53.5
 max = 54.5
+
+# Hand-off views, written by make views
+[[rebuilt]]
+committed = "views/rdet_part/*.lef"
+built = "build/views/rdet_part/*.lef"
+
+[[rebuilt]]
+committed = "views/rdet_part/*.lib"
+built = "build/views/rdet_part/*.lib"
+
+[[rebuilt]]
+committed = "views/rdet_part/*.sdc"
+built = "build/views/rdet_part/*.sdc"

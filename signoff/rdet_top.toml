@@ -107,3 +107,16 @@ scheme = "static"
 from = ["scan_in"]
 to = ["u_part*.scan_in"]
 reason = "scan inputs shift only in shift mode, where tck clocks every register; in func and mbist scan_en holds every scan mux on its functional input"
+
+# Hand-off views, written by make views
+[[rebuilt]]
+committed = "views/rdet_top/*.lef"
+built = "build/views/rdet_top/*.lef"
+
+[[rebuilt]]
+committed = "views/rdet_top/*.lib"
+built = "build/views/rdet_top/*.lib"
+
+[[rebuilt]]
+committed = "views/rdet_top/*.sdc"
+built = "build/views/rdet_top/*.sdc"
