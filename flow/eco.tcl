@@ -29,18 +29,19 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Repair slew and load on estimated wires where the settings ask for it, then time the extraction again
-# The nets that this repair splits have no extracted wires, and timed with none the repair sized their
-# buffers for no wire at all (run 06 top: a sg13g2_buf_1 at 414 fF once routed). After the estimate, the
-# resizer also estimates each net that it changes later.
+# Repair slew and load on the routed wires
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+
+# Repair slew and load again on estimated wires where the settings ask for it
+# The nets that the first pass splits have no extracted wires, and timed with none it sized their
+# buffers for no wire at all (run 06 top: a sg13g2_buf_1 at 414 fF once routed). The estimate gives them
+# wires, and the resizer then also estimates each net that it changes later.
 if {[info exists eco_design_on_estimate] && $eco_design_on_estimate} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   read_routed $build/eco_routed
   report_worst_slack -max
   report_worst_slack -min
-} else {
-  repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 }
 
 # Aim above zero by the tolerance between this timing and sign-off's
