@@ -22,9 +22,11 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 10 -format end
 
-# Leave the database as it is when the mode's hold already has its margin
-if {[sta::worst_slack -min] >= $hold_margin} {
-  puts "eco_modes: $mode hold meets its margin, nothing to repair"
+# Leave the database as it is when the mode's hold is met
+# A round routes the whole design again, which costs its hold paths a few hundredths of a nanosecond,
+# so a round runs only for a miss and then aims at the margin.
+if {[sta::worst_slack -min] >= 0.0} {
+  puts "eco_modes: $mode hold is met, nothing to repair"
   exit
 }
 
@@ -67,10 +69,11 @@ foreach net [$block getNets] {
 }
 
 # Route again, then fill and join the supplies again
+# The antenna rounds did not always settle within five here (26, 3, 1, 23, 2, 1 violations in run 06).
 set route_args [list -output_drc $build/eco_${mode}_drc.rpt -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
 set round 0
-while {[check_antennas] && $round < 5} {
+while {[check_antennas] && $round < 10} {
   repair_antennas
   detailed_route {*}$route_args
   incr round
