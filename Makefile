@@ -68,6 +68,8 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	$(if $(filter $(2),$(MODE_HOLD_STAGES)),$(foreach mode,$(HOLD_MODES_$(1)),\
 	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) $(MODE_HOLD_SCRIPT_$(2)) 2>&1 \
 	    | tee $(BUILD)/$(1)/$(2)_$(mode).log &&) true)
+	$(if $(filter $(2),eco),LEVEL=$(1) CORNERS="$(5)" $(OPENROAD) flow/eco_final.tcl 2>&1 \
+	  | tee $(BUILD)/$(1)/eco_final.log)
 endef
 REPAIR_CORNERS := slow fast
 
@@ -117,7 +119,7 @@ check-floorplan-fault: $(BUILD)/part/place.odb
 $(eval $(call stage,part,cts,flow/cts.tcl,$(BUILD)/part/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,grt,flow/grt.tcl,$(BUILD)/part/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,route,flow/route.tcl,$(BUILD)/part/grt.odb))
-$(eval $(call stage,part,eco,flow/eco.tcl,$(BUILD)/part/route.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,part,eco,flow/eco.tcl flow/eco_final.tcl,$(BUILD)/part/route.odb,$(REPAIR_CORNERS)))
 $(BUILD)/part/final.gds: $(BUILD)/part/eco.odb flow/gds.sh
 	LEVEL=part flow/gds.sh 2>&1 | tee $(BUILD)/part/gds.log
 
@@ -211,7 +213,7 @@ PART_VIEW_LIBS := $(BUILD)/part/views/rdet_part_slow.lib $(BUILD)/part/views/rde
 $(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
-$(eval $(call stage,top,eco,flow/eco.tcl flow/eco_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
+$(eval $(call stage,top,eco,flow/eco.tcl flow/eco_modes.tcl flow/eco_final.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
 $(BUILD)/top/final.gds: $(BUILD)/top/eco.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 

@@ -91,13 +91,6 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
 
-# Report slew and load on the final wires
-extract_routed $build/eco_final
-read_routed $build/eco_final
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max
-report_worst_slack -min
-
 report_design_area
 write_db $build/eco.odb
 write_def $build/final.def

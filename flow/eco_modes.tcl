@@ -83,13 +83,14 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2}
 check_placement
 global_connect
 
-# Report the mode's hold, slew and load on the new wires, and save
-extract_routed $build/eco_$mode
-read_routed $build/eco_$mode
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -min
-report_tns -min
+# Save, then report the mode's hold on the new wires
+# Extraction drops the routed min-area patches, so the database is written before it (run 07: 7,527
+# Metal2 min-area violations when written after).
 report_design_area
 write_db $build/eco.odb
 write_def $build/final.def
 write_verilog $build/final.v
+extract_routed $build/eco_$mode
+read_routed $build/eco_$mode
+report_worst_slack -min
+report_tns -min
