@@ -200,7 +200,7 @@ Power
 
 The block has one supply, VDD and VSS. The top's grid carries horizontal TopMetal2
 straps, 6 um wide, in pairs across the core, with VSS one strap pitch above VDD. The pair
-pitch is a fortieth of the die's height (55.66 um in run 05, 41 straps a rail). Feed each
+pitch is a fortieth of the die's height (56.23 um, 41 straps a rail). Feed each
 rail at six taps, at the centres of a 3 x 2 tiling of the die, on the VDD strap that
 passes nearest each centre and on the VSS strap above it.
 
@@ -210,13 +210,13 @@ passes nearest each centre and on the VSS strap above it.
 
    * - Tap
      - Position
-     - Run 05 (um)
+     - Position (um)
    * - VDD
      - x at 1/6, 1/2 and 5/6 of the width, y at 1/4 and 3/4 of the height
-     - x 562.56, 1,687.68, 2,812.80, y 553.61 and 1,666.81 (3 um below the centres)
+     - x 562.56, 1,687.68, 2,812.80, y 562.28 and 1,686.88
    * - VSS
      - one strap pitch (1/80 of the height) above each VDD tap
-     - y 581.44 and 1,694.64
+     - y 590.39 and 1,714.99
 
 The supply current comes from the power check of run 05 on the routed netlists of both
 levels with their parasitics, at the typical corner and 1.20 V:

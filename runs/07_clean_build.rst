@@ -1,0 +1,192 @@
+Run 07: routed repair in every mode and a build from a clean checkout
+=====================================================================
+
+Run 06's top was routed and streamed to GDS, and a sign-off run of its timing and layout
+checks (``--only timing,layout``, no DRC or LVS) gave three kinds of miss: hold in
+``shift``, slew and load on nets that the routed repair had split, and setup of +0.001 ns
+on one of those nets. The clock trees and the top's outline passed. The fixes below went
+into run 07, which built both levels from an empty build folder in a clean checkout.
+
+Run 06 top, sign-off's timing and layout checks
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run 06 top
+     - Limit
+   * - Setup, slow, every mode
+     - +0.001 ns
+     - 0
+   * - Hold, fast, ``func`` and ``mbist``
+     - +0.049 ns
+     - 0
+   * - Hold, ``shift``, typical and fast
+     - -0.029 and -0.054 ns, 8 endpoints
+     - 0
+   * - Clock slew
+     - 62.6 ps (run 05: 184 ps)
+     - 150 ps
+   * - Slew, slow
+     - 2.58 ns at 10 pins
+     - 2.507 ns
+   * - Load, slow
+     - 414 fF at 3 buffers
+     - 300 fF
+   * - IR drop, six taps a rail
+     - 0.309%
+     - 0.8% (top's share)
+
+Sign-off's lines::
+
+   fail hold/shift/fast_1p32V_m40C: -0.05424 ns (at least 0), reg_wdata[15] to
+     g_cfg[0].u_cfg_master.wdata[15]_reg/D; 8 of 11155 endpoints miss
+   fail capacitance/func/slow_1p08V_125C: 3 pins over; worst fanout14555/X 414 fF
+     (at most 300), fanout14570/X 378.2 fF (at most 300)
+   fail slew/func/slow_1p08V_125C: 10 pins over; worst part_frm_time[32]_reg/D 2.58 ns
+     (at most 2.507), u_track.close_time[0]_reg/D 2.579 ns (at most 2.507)
+
+Hold in the test modes on the routed database
+---------------------------------------------
+
+The worst ``shift`` endpoints are register port inputs captured on the register tree,
+whose ``tck`` arrival in ``shift`` runs through the register clock mux and its balance
+chain, while the port budget counts from a core register. The repair after the clock
+tree left them at +0.08 ns on estimated wires, and routing took 0.13 ns of that away.
+The flow's routed timing read -0.054 ns on the same endpoint as sign-off.
+
+``flow/eco_modes.tcl`` now runs after the routed functional repair, one session a test
+mode. It extracts the routed database, reads the mode's constraints, and when hold
+misses, repairs it to the 0.08 ns margin and routes the design again along the guides.
+On run 06's routed top the ``shift`` round inserted 41 buffers and ended at +0.07 ns
+once routed again. Its antenna rounds did not settle within five (26, 3, 1, 23, 2 and 1
+violations), so the round now allows ten.
+
+Slew and load on split nets
+---------------------------
+
+The three buffers over 300 fF (``sg13g2_buf_1``) were inserted by the routed repair
+itself. The repair timed the extracted wires, but a net that it splits has none, so it
+sized the new buffers for no wire at all::
+
+   [WARNING EST-0027] no estimated parasitics. Using wire load models.
+
+Once routed, ``fanout14555`` drove 414 fF down the spine at a 2.58 ns transition, and
+the setup path at +0.001 ns runs through it (``frame_time[0]_reg`` to a root gate's
+enable, 1.99 ns in that buffer). On estimated wires alone the repair found 14 slew
+violations where the extraction finds 300, so the estimate cannot replace the
+extraction. The top's routed repair now makes two passes: the first on the extracted
+wires, the second on estimated wires, which gives the split nets a wire, after which the
+timing repair reads the extraction again. On run 06's routed top the second pass found
+26 slew and one load violation on the new nets and inserted 17 buffers.
+
+Sign-off of run 07
+------------------
+
+Run 07's partition is run 06's database (the routed repair's changes since then do not
+touch the partition's path), signed off again at commit 9c3eb2d with its committed views
+compared::
+
+   PASS  rebuilt      13 of 13 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 2995 s
+   SIGNOFF PASS rdet_part: 30 passed; not applicable: frozen, levels, faults, record
+
+Run 07's top is run 06's routed top, with the two-pass routed repair, the ``shift`` round
+(41 hold buffers, 45 antenna diodes, +0.07 ns after routing) and no ``mbist`` round
+(hold +0.07 ns). Sign-off at commit baae2d8::
+
+   PASS  slack        60 of 60 items passed, 137 s
+   FAIL  electrical   25 of 28 items passed, 133 s
+   FAIL  routing      5 of 8 items passed, 678 s
+   FAIL  drc          3 of 6 items passed, 4479 s
+   SIGNOFF FAIL rdet_top (not signed off): 27 passed; failed: routing, drc, electrical;
+     open: mutants; not applicable: frozen, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure (sign-off, top)
+     - Run 06 (trial)
+     - Run 07
+   * - Setup, slow, every mode
+     - +0.001 ns
+     - +0.249 ns
+   * - Hold, fast, ``func`` and ``mbist``
+     - +0.049 ns
+     - +0.074 ns
+   * - Hold, ``shift``, fast
+     - -0.054 ns
+     - +0.066 ns
+   * - Slew and load
+     - 10 pins, 3 buffers over
+     - 1 pin over (0.6185 ns against 0.5952 ns)
+   * - Clock slew, skew at the port registers
+     - 62.6 ps, 0.528 ns
+     - 63.0 ps, 0.528 ns
+   * - IR drop, fed at six taps a rail
+     - 0.309%
+     - 0.309% (3.71 mV)
+   * - Min-area (router's check, Metal2 to Metal4)
+     - not run
+     - 9,273 (DRC: 29,279)
+
+Timing now passes in every mode at every corner. The min-area violations come from the
+``shift`` round, which extracted its wires to report hold before writing the database:
+the extraction drops the router's min-area patches. The one slew pin is the routing's
+doing, and is described next.
+
+Slew after the last routing
+---------------------------
+
+Each test-mode round routes the whole design again, and long wires move. After the
+``shift`` round, sign-off's slew check found one pin over::
+
+   fail slew/func/slow_1p08V_125C: 1 pins over; worst
+     u_track.u_dwell.u_record.g_512x32.u_macro/A_BIST_ADDR[5] 0.6185 ns (at most 0.5952)
+
+The dwell record's BIST address is driven by a ``sg13g2_buf_2`` some 360 um from the
+macro's pins, and the round's routing lengthened it. ``flow/eco_final.tcl`` now runs
+last in the routed repair at both levels. It extracts the final wires, and when a pin is
+over its slew or load limit it repairs slew and load with the level's margins (two passes
+at the top, as above) and routes again. On run 07's top it found the one violation,
+repaired 89 slew violations inside the 50% margin with 27 resized cells and 26 buffers,
+then 12 more on estimated wires.
+
+A second build from a clean checkout
+------------------------------------
+
+Both levels were also built from an empty build folder in a clean checkout of the same
+files, with 8 threads. The builds did not repeat. The first database that differs is
+the partition's scan stage (the floorplans are equal byte for byte), and every later
+stage differs from there. The scan stage removes the tie cells that it frees in the
+order of their database handles, which changes from one session to the next, so the
+ids of later objects change. Synthesis also writes the checkout's path into source
+attributes, which changes every stage's key but no result.
+
+On that build the partition's routed repair stopped short of its target::
+
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   final | ... | 0.012 | ... | u_detect.g_engine\[4\].u_engine.partial_re\[11\]_reg/D
+
+and sign-off's slack check (``--only slack,electrical``) found one endpoint over::
+
+   fail setup/func/slow_1p08V_125C: -0.004522 ns (at least 0),
+     u_detect.g_engine[0].u_engine.tap_q[24]_reg/Q to
+     u_detect.g_engine[4].u_engine.partial_re[11]_reg/D; 1 of 9125 endpoints miss
+
+Run 06's partition, built from the same scripts, reached +0.056 ns in the flow and
++0.047 ns at sign-off on the same endpoint, so the filter engines' accumulator path
+closes with only a few hundredths of a nanosecond to spare, and that margin does not
+survive a different placement. Repairing without ``-skip_last_gasp`` ended at the same
++0.012 ns. The clean build was stopped before the top's detailed route, and its
+partition is not signed off.
+
+A report that the routed repair printed after its own route, in the same session, read
+-0.48 ns on that partition, where sign-off read -0.0045 ns, and +0.19 ns on the top,
+where sign-off read +0.249 ns. Its extraction also dropped the router's min-area patches
+from the database written after it (below), so it was taken out. The agreement within
+0.002 ns stated in the specification holds for a database read afresh (run 06), which
+is how ``flow/eco_final.tcl`` reads it.
