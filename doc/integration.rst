@@ -4,9 +4,10 @@ Integration
 ``rdet_top`` is placed in the chip as a hard block. You receive the top's GDS, which
 contains four placed copies of the hardened partition ``rdet_part``, the partition's
 abstract (LEF and Liberty) and the sign-off report of each level. The ports and registers
-are described in the Interface page. Figures on this page come from run 05 unless a row
-says otherwise. Run 05 left both levels at SIGNOFF OPEN, and its open items are listed in
-the run record (Run 05: RTL freeze and the second full pass).
+are described in the Interface page. Figures on this page come from run 07 unless a row
+or a sentence names another run. The design is not signed off, and its open items are
+listed in the run record (Run 07: routed repair in every mode and a build from a clean
+checkout).
 
 Outline and layers
 ------------------
@@ -79,37 +80,37 @@ slow corner, against sign-off's limit.
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Insertion delay, slow / typical / fast
-     - Port register skew (limit)
+     - Insertion delay, slow / typical / fast (run 07)
+     - Port register skew (limit), run 05
    * - ``clk_core``
      - 8.696 ns
      - 0.26, 0.05 ns
-     - 3.678 / 2.287 / 1.515 ns
+     - 3.728 / 2.314 / 1.528 ns
      - 0.241 ns (0.5 ns), 335 registers
    * - ``clk_reg``
      - 40 ns
      - 1.2, 0.05 ns
-     - 3.702 / 2.299 / 1.524 ns
+     - 3.886 / 2.449 / 1.654 ns
      - 0.546 ns (1.2 ns), 79 registers
    * - ``tck`` in ``func`` and ``mbist``
      - 50 ns
      - 1.5, 0.05 ns
-     - 4.085 / 2.614 / 1.784 ns
+     - 4.774 / 3.020 / 2.039 ns
      - 0.398 ns (1.5 ns), 10 registers
    * - ``tck`` in ``shift``
      - 50 ns
      - 1.5, 0.05 ns
-     - 4.534 / 2.836 / 1.906 ns
+     - 4.695 / 2.941 / 1.982 ns
      - 0.846 ns (1.5 ns), 427 registers
    * - ``rdet_part`` ``clk_core`` (abstract)
      - 8.696 ns
      - 0.26, 0.05 ns
-     - 2.156 / 1.358 / 0.913 ns
+     - 2.198 / 1.387 / 0.934 ns
      - 0.147 ns (0.5 ns), 421 registers
 
-Sign-off's summary figures of run 05 are a clock latency of 4.53 ns (``tck`` in
-``shift``, slow corner), a clock skew of 1.56 ns and a port register skew of 0.85 ns at
-the top, and 2.16 ns, 0.32 ns and 0.17 ns in the partition. Timing is checked with 5%
+Sign-off's summary figures of run 07 are a clock latency of 4.77 ns (``tck`` in
+``func``, slow corner), a clock skew of 1.28 ns and a port register skew of 0.53 ns at
+the top, and 2.20 ns, 0.34 ns and 0.17 ns in the partition. Timing is checked with 5%
 early and late derates on cells and nets.
 
 Port budgets
@@ -248,8 +249,8 @@ levels with their parasitics, at the typical corner and 1.20 V:
 
 The simulation behind these figures has no delays, so glitch power is not included.
 The static IR-drop limit is 2% at 1.25 times full load, that is 1.6% at full load, shared
-as 0.8% in the top's grid and 0.8% in each partition's. Run 05 measured 0.293% (3.52 mV)
-in the top's grid, fed at the six taps, and 0.053% (0.64 mV) in a partition's grid, at
+as 0.8% in the top's grid and 0.8% in each partition's. Run 07 measured 0.309% (3.71 mV)
+in the top's grid, fed at the six taps, and 0.066% (0.79 mV) in a partition's grid, at
 sign-off's workload power.
 
 Test access
@@ -311,9 +312,9 @@ For scan, set ``test_mode`` and ``scan_en`` to 1, hold the three resets high and
        first stage of every synchronizer
      - 2,496 flops and one lockup latch each
 
-Run 05 left hold in ``shift`` open at all three corners, worst -0.362 ns at 20 endpoints
-at the slow corner, on the BIST select synchronizers. The flush of all ten chains in
-simulation passed on the final netlists.
+Run 07 meets hold in ``shift`` at every corner, +0.015 ns at the fast corner after the
+last routed repair. The flush of all ten chains in simulation passed on run 05's final
+netlists.
 
 Views
 -----

@@ -155,6 +155,93 @@ at the top, as above) and routes again. On run 07's top it found the one violati
 repaired 89 slew violations inside the 50% margin with 27 resized cells and 26 buffers,
 then 12 more on estimated wires.
 
+Second sign-off of run 07's top
+-------------------------------
+
+The last repair's database (with the ``shift`` round's database written before any
+extraction) was streamed again, its views rebuilt and committed, and sign-off run at
+commit 94eb487. These checks had finished when this record was written::
+
+   PASS  rebuilt      13 of 13 items passed, 0 s
+   FAIL  antenna      0 of 1 items passed, 47 s
+   PASS  electrical   28 of 28 items passed, 97 s
+   PASS  slack        60 of 60 items passed, 101 s
+   PASS  clocks       27 of 27 items passed, 264 s
+   PASS  power        5 of 5 items passed, 526 s
+   PASS  routing      6 of 6 items passed, 529 s
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``func``
+     - +0.247 ns
+     - +0.253 ns
+     - +1.174 ns
+     - +0.037 ns
+   * - ``shift``
+     - +0.546 ns
+     - +0.219 ns
+     - +1.081 ns
+     - +0.015 ns
+   * - ``mbist``
+     - +0.247 ns
+     - +0.253 ns
+     - +1.174 ns
+     - +0.037 ns
+
+The worst slew is now 0.571 ns at the dwell record's ``A_BIST_ADDR[7]`` (limit 0.5952).
+The last repair's routing took 0.05 ns of hold in ``shift`` and ``func`` at the fast
+corner, which is the cost of routing the whole design again, and left one antenna
+violation that ten rounds of diodes did not remove::
+
+   fail nets: 1 nets break an antenna rule: net14753 on Metal2 at
+     u_track.u_queue.u_queue.g_256x32.u_macro/A_DIN[31] (ratio 246.97, at most 200.00)
+
+The violation is listed in the open items. DRC, LVS and the rest of that run had not
+finished when this record was written, so the run is not recorded in runs/signoff.csv.
+
+Own checks on run 07
+~~~~~~~~~~~~~~~~~~~~
+
+Run on the top of the last repair and run 06's partition, with sign-off's parasitics of
+the second run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 60 16
+
+   * - Check
+     - Result
+     - Verdict
+   * - Flat timing
+     - Every mode at slow and fast: setup +0.047 ns (``func``, ``mbist``, a partition
+       path), hold +0.037 ns (``func``, ``mbist``, fast), no unconstrained endpoint
+     - pass
+   * - Physical figures
+     - Partition 54.3%, partition ``clk_core`` insertion 1.60 to 2.46 ns, top ``tck``
+       3.99 to 5.11 ns
+     - pass
+   * - Four-state reset
+     - 4,400 frames on both final netlists, 1 ns register output delay
+     - pass
+   * - Scan shift
+     - All ten chains flushed: 2,151 and 2,152 flops in chains 0 to 7, 2,496 flops and a
+       lockup latch in chains 8 and 9
+     - pass
+   * - Memory enables
+     - No idle enable in 1,446,061 enable cycles of 14 ports (workload, partial, idle,
+       BIST)
+     - pass
+   * - Standalone SDC and Liberty model (``views-check``), power ratios
+     - Running when this record was written
+     - not known
+
 A second build from a clean checkout
 ------------------------------------
 

@@ -103,5 +103,26 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 54.3% of 1.476 mm2
 
+   * - 07
+     - 94eb487
+     - ``rdet_top``
+     - GDS, sign-off (antenna 1 net, DRC running)
+     - +0.247
+     - 0.00
+     - +0.015 (shift), +0.037 in func
+     - 0
+     - 0
+     - 7.59 mm2 die
+   * - 07
+     - 9c3eb2d
+     - ``rdet_part``
+     - sign-off of run 06's database (PASS)
+     - +0.047
+     - 0.00
+     - +0.048 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
-:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`.
+:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`.
