@@ -203,8 +203,9 @@ violation that ten rounds of diodes did not remove::
    fail nets: 1 nets break an antenna rule: net14753 on Metal2 at
      u_track.u_queue.u_queue.g_256x32.u_macro/A_DIN[31] (ratio 246.97, at most 200.00)
 
-The violation is listed in the open items. DRC, LVS and the rest of that run had not
-finished when this record was written, so the run is not recorded in runs/signoff.csv.
+The violation is listed in the open items. LVS (12 of 12), IR drop and register
+correspondence passed later in the same run; DRC had not finished when this record was
+written, so the run is not recorded in runs/signoff.csv.
 
 Own checks on run 07
 ~~~~~~~~~~~~~~~~~~~~
@@ -238,9 +239,22 @@ the second run:
      - No idle enable in 1,446,061 enable cycles of 14 ports (workload, partial, idle,
        BIST)
      - pass
-   * - Standalone SDC and Liberty model (``views-check``), power ratios
+   * - Standalone SDC (``views-check``)
+     - All 18 mode and corner files of both levels give the working constraints' port
+       slacks (0.000 ps apart)
+     - pass
+   * - Top's Liberty model (``views-check``)
+     - Slow corner: 53 arcs outside 0.020 ns or 2.0%, worst the report outputs'
+       clock-to-output (``rpt_tdata[21]`` 4.489 ns in the model, 4.611 ns on the routed
+       top), so the model is up to about 0.12 ns optimistic
+     - fail
+   * - Power ratios
      - Running when this record was written
      - not known
+
+The Liberty model's miss has the cause already seen in the partition's view: the timing
+model leaves out the wire from the last cell to the output pin. It is listed in the open
+items.
 
 A second build from a clean checkout
 ------------------------------------
