@@ -243,7 +243,8 @@ signoff-top: signoff-part $(BUILD)/top/final.gds $(VIEWS)/SHA256SUMS
 	signoff run signoff/rdet_top.toml -j $(CI_JOBS) $(SIGNOFF_FLAGS)
 
 # Every own check runs, and the target fails at the end if any of them failed
-signoff-own: signoff-top
+# The checks need the built levels only, so with make -k they also run when a sign-off run fails.
+signoff-own: $(BUILD)/part/final.gds $(BUILD)/top/final.gds $(VIEWS)/SHA256SUMS
 	@failed=""; \
 	run() { echo "== $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run scripts/flat_timing.sh; \

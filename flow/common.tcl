@@ -92,3 +92,16 @@ proc read_routed {spef_base} {
     }
   }
 }
+
+# Repair setup to a margin
+# The resizer's first call can stop short with RSZ-0062 (run 07 partition: +0.012 ns against 0.05 on the
+# routed database). A second call with sizing, pin swaps, buffering and cloning, and no buffer removal,
+# starts again from the worst path and reached +0.115 ns there. The stages named in the settings get it.
+proc repair_setup {stage margin} {
+  global setup_second_pass
+  repair_timing -setup -setup_margin $margin -skip_last_gasp
+  if {$stage in $setup_second_pass && [sta::worst_slack -max] < $margin} {
+    puts "$stage: second setup pass from [format %.3f [sta::worst_slack -max]] ns"
+    repair_timing -setup -setup_margin $margin -sequence "sizeup,swap,buffer,clone,split" -max_passes 200
+  }
+}

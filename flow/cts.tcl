@@ -126,7 +126,7 @@ if {[info exists ::env(CTS_TRIAL)]} {
 }
 
 # Repair setup, then hold at both corners with a margin
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_setup cts $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -46,7 +46,7 @@ if {[info exists eco_design_on_estimate] && $eco_design_on_estimate} {
 
 # Aim above zero by the tolerance between this timing and sign-off's
 # The earlier stages' margin covers estimated wires, which this extraction replaces.
-repair_timing -setup -setup_margin $signoff_tolerance -skip_last_gasp
+repair_setup eco $signoff_tolerance
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

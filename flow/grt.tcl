@@ -43,7 +43,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_setup grt $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -45,7 +45,10 @@ set max_data_transition 1.0
 set slew_margin 20
 set cap_margin 20
 set place_density 0.60
-set dont_use_cells {sg13g2_sdf* sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Every stage here follows scan insertion, so the scan flops in use (sg13g2_sdfrbpq_1, _2) are left free
+# for the resizer, which then sizes a flop with a heavy load (run 07: a tap register's Q at 121 fF and
+# 0.80 ns on the partition's worst path).
+set dont_use_cells {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_dlygate* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree and repair
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
@@ -57,6 +60,8 @@ set cts_options {}
 set setup_margin 0.05
 # The routed repair's timing and sign-off's agree within this tolerance on the same endpoints
 set signoff_tolerance 0.05
+# Stages whose setup repair gets a second call when the first stops short of the margin
+set setup_second_pass {cts grt eco}
 set hold_modes {}
 set hold_margin 0.08
 

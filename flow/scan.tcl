@@ -29,7 +29,7 @@ if {[llength $excluded]} {
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops 0
 set gates 0
-set ties {}
+set ties [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match sg13g2_sdf* $master]} {
@@ -45,7 +45,7 @@ foreach inst [$block getInsts] {
       if {[[$driver getInst] getMaster] ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
         $test_enable disconnect
         $test_enable connect $scan_enable
-        lappend ties [$driver getInst]
+        dict set ties [[$driver getInst] getName] [$driver getInst]
         incr gates
         break
       }
@@ -54,8 +54,10 @@ foreach inst [$block getInsts] {
 }
 
 # Remove the tie cells that no longer drive anything
+# Take them in name order, so that the database comes out the same in every run.
 set removed 0
-foreach tie [lsort -unique $ties] {
+foreach name [lsort [dict keys $ties]] {
+  set tie [dict get $ties $name]
   set net [[$tie findITerm L_LO] getNet]
   if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
     odb::dbInst_destroy $tie

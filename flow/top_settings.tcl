@@ -48,7 +48,10 @@ set slew_margin 50
 set cap_margin 50
 set place_density 0.55
 # Delay cells stay free for hold repair, since the top's gated branches leave up to a nanosecond of skew
-set dont_use_cells {sg13g2_sdf* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Every stage here follows scan insertion, so the scan flops in use (sg13g2_sdfrbpq_1, _2) are left free
+# for the resizer, which then sizes a flop with a heavy load (run 07: a tap register's Q at 121 fF and
+# 0.80 ns on the partition's worst path).
+set dont_use_cells {sg13g2_sdfbbp_1 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Clock tree and repair
 # Leaves in the spine span long wires, so the weakest clock buffer is left out to keep clock slew low
@@ -62,6 +65,8 @@ set cts_buffer_distance 100
 set setup_margin 0.6
 # The routed repair's timing and sign-off's agree within this tolerance on the same endpoints
 set signoff_tolerance 0.05
+# Stages whose setup repair gets a second call when the first stops short of the margin
+set setup_second_pass {eco}
 set hold_modes {shift mbist}
 set hold_margin 0.08
 set eco_design_on_estimate 1
