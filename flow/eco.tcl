@@ -80,6 +80,15 @@ foreach net [$block getNets] {
 # Route the touched nets, then fill and join the supplies again
 set route_args [list -output_drc $build/eco_drc.rpt -or_seed 42 -verbose 1]
 detailed_route {*}$route_args
+
+# Free the macro halos and channels before the antenna rounds
+# A diode for a memory input was otherwise placed outside the halo, 20 um from the pin, and the router
+# joined it on Metal3, so the long Metal2 wire into the pin kept its ratio (run 07 top: 247 against 200
+# after ten rounds). Inside the halo the diode sits under the pin, on the wire's own track. The halos
+# stay free in the later routed repairs too, whose few new cells may then be placed in them.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 set round 0
 while {[check_antennas] && $round < 5} {
   repair_antennas
