@@ -60,4 +60,64 @@ rename views_set_driving_cell set_driving_cell
 # that changes after the wires were timed is timed wrongly.
 read_routed $out/$design
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib.tmp
+
+# Move each output net's own load from the pin capacitance into the output tables
+# write_timing_model indexes an output's tables by the external load alone and gives the port net's own
+# wire and pin load as the output pin's capacitance. A timer that does not add an output pin's capacitance to
+# the load then misses the driver's delay into that net (0.12 ns on rpt_tdata at the slow corner), so each
+# table is sampled again at its index plus the net's load, and the pin capacitance is set to zero.
+set file [open $out/${design}_$corner.lib.tmp]
+set lines [split [read -nonewline $file] "\n"]
+close $file
+set variables {}
+set direction ""
+set net_load 0.0
+set shift 0
+set folded 0
+set text {}
+foreach line $lines {
+  if {[regexp {lu_table_template\((\w+)\)} $line -> template]} {
+    set direction ""
+  }
+  if {[regexp {variable_1\s*:\s*(\w+)} $line -> variable]} {
+    dict set variables $template $variable
+  }
+  if {[regexp {^\s*pin\(} $line]} {
+    set direction ""
+    set net_load 0.0
+  }
+  regexp {^\s*direction\s*:\s*(\w+)} $line -> direction
+  if {$direction eq "output" && [regexp {^(\s*capacitance\s*:\s*)([0-9.eE+-]+);} $line -> prefix net_load]} {
+    set line [format "%s%.4f;" $prefix 0.0]
+    incr folded
+  }
+  if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> table template]} {
+    set shift [expr {$direction eq "output" && $net_load > 0.0 && [dict exists $variables $template]
+      && [dict get $variables $template] eq "total_output_net_capacitance"}]
+  }
+  if {$shift && [regexp {index_1\("([^"]+)"\)} $line -> axis]} {
+    set axis [split [string map {" " ""} $axis] ","]
+  }
+  if {$shift && [regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head values tail]} {
+    set values [split [string map {" " ""} $values] ","]
+    set sampled {}
+    foreach load $axis {
+      set x [expr {$load + $net_load}]
+      for {set i 1} {$i < [llength $axis] - 1 && [lindex $axis $i] < $x} {incr i} {}
+      set x0 [lindex $axis [expr {$i - 1}]]
+      set x1 [lindex $axis $i]
+      set y0 [lindex $values [expr {$i - 1}]]
+      set y1 [lindex $values $i]
+      lappend sampled [format %.5f [expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}]]
+    }
+    set line "$head[join $sampled ,]$tail"
+    set shift 0
+  }
+  lappend text $line
+}
+set file [open $out/${design}_$corner.lib.tmp w]
+puts $file [join $text "\n"]
+close $file
+puts "views: $design $corner: $folded output net loads moved into the output tables"
+
 stamp $out/${design}_$corner.lib "/* $header */"
