@@ -62,7 +62,8 @@ views-check: $(VIEWS)/SHA256SUMS
 	done
 	@echo "views-check: standalone SDC and Liberty model pass"
 
-# Show the SDC check failing on standalone SDC with one input delay changed
+# Show the SDC check failing on standalone SDC with one input delay changed, and the Liberty check on a model
+# with one output early
 views-fault: $(VIEWS)/SHA256SUMS
 	mkdir -p $(VIEWS)/fault
 	for corner in slow fast; do \
@@ -73,3 +74,19 @@ views-fault: $(VIEWS)/SHA256SUMS
 	done
 	VIEWS=$(VIEWS) VIEWS_OPENROAD="$(VIEWS_OPENROAD)" CHECK_CORNERS="slow fast" \
 	  flow/views_check_sdc.sh --sdc-dir $(VIEWS)/fault --expect-fail top func
+	mkdir -p $(VIEWS)/fault/liberty/rdet_top
+	for corner in slow fast; do \
+	  awk -f tests/faults/views_report_output_early.awk $(VIEWS)/rdet_top/rdet_top_$$corner.lib \
+	    > $(VIEWS)/fault/liberty/rdet_top/rdet_top_$$corner.lib; \
+	  if cmp -s $(VIEWS)/rdet_top/rdet_top_$$corner.lib $(VIEWS)/fault/liberty/rdet_top/rdet_top_$$corner.lib; then \
+	    echo "views-fault: the fault changed nothing"; exit 1; fi; \
+	  ln -sf $(abspath $(VIEWS))/rdet_top/rdet_top_$$corner.spef $(abspath $(VIEWS))/rdet_top/rdet_top_func_$$corner.sdc \
+	    $(VIEWS)/fault/liberty/rdet_top/; \
+	  echo "views-fault: Liberty check of rdet_top $$corner on the faulty model"; \
+	  LEVEL=top CORNER=$$corner VIEWS=$(VIEWS)/fault/liberty $(VIEWS_OPENROAD) scripts/check_liberty_model.tcl \
+	    > $(VIEWS)/log/fault_liberty_top_$$corner.log 2>&1 \
+	    && { echo "views-fault: the Liberty check passed on a bad model"; exit 1; }; \
+	  grep "^check-liberty: $$corner: [0-9]* arcs outside" $(VIEWS)/log/fault_liberty_top_$$corner.log \
+	    || { tail -20 $(VIEWS)/log/fault_liberty_top_$$corner.log; echo "views-fault: the Liberty check did not run"; exit 1; }; \
+	done
+	@echo "views-fault: both checks failed on the bad views, as they must"
