@@ -62,10 +62,11 @@ read_routed $out/$design
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib.tmp
 
 # Move each output net's own load from the pin capacitance into the output tables
-# write_timing_model indexes an output's tables by the external load alone and gives the port net's own
-# wire and pin load as the output pin's capacitance. A timer that does not add an output pin's capacitance to
-# the load then misses the driver's delay into that net (0.12 ns on rpt_tdata at the slow corner), so each
-# table is sampled again at its index plus the net's load, and the pin capacitance is set to zero.
+# write_timing_model indexes an output's tables by the external load alone and states the port net's own wire
+# and pin load as the output pin's capacitance. A timer that reads the tables at the external load, as the
+# views check does, misses the driver's delay into that net (0.12 ns on rpt_tdata at the slow corner). Each
+# table is sampled again at its index plus the net's load, and the pin capacitance is set to zero, so that
+# every timer reads the same delay.
 set file [open $out/${design}_$corner.lib.tmp]
 set lines [split [read -nonewline $file] "\n"]
 close $file
@@ -76,12 +77,13 @@ set shift 0
 set folded 0
 set text {}
 foreach line $lines {
-  if {[regexp {lu_table_template\((\w+)\)} $line -> template]} {
-    set direction ""
-  }
+  # Note each template's load axis
+  regexp {lu_table_template\((\w+)\)} $line -> template
   if {[regexp {variable_1\s*:\s*(\w+)} $line -> variable]} {
     dict set variables $template $variable
   }
+
+  # Take the net's load off an output pin
   if {[regexp {^\s*pin\(} $line]} {
     set direction ""
     set net_load 0.0
@@ -91,6 +93,8 @@ foreach line $lines {
     set line [format "%s%.4f;" $prefix 0.0]
     incr folded
   }
+
+  # Sample the pin's delay and transition tables at the shifted loads, the last segment extended
   if {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\((\w+)\)} $line -> table template]} {
     set shift [expr {$direction eq "output" && $net_load > 0.0 && [dict exists $variables $template]
       && [dict get $variables $template] eq "total_output_net_capacitance"}]
