@@ -341,6 +341,17 @@ Views
    * - SDC
      - One standalone file for each mode (``func``, ``shift``, ``mbist``)
 
+The Liberty model's output tables are indexed by the load outside the block. The wire
+and pins of each output's own net are already counted in the tables, so the output pins
+have zero capacitance, and a timer gives the same delay whether or not it adds an output
+pin's capacitance to the load. On run 07's top the model's setup, hold and
+clock-to-output arcs agree with the routed top and its parasitics within 0.005 ns at
+each corner, against the 0.020 ns or 2% that ``make views-check`` allows at the SDC's
+0.010 pF. At larger loads the model's clock-to-output is slightly early, by up to 0.008
+ns at 0.2 pF on the four outputs measured at the slow corner. The model also gives the
+late clock-to-output for early analysis, up to 0.005 ns after the routed early arrival,
+so keep at least that much hold margin at the registers that capture the top's outputs.
+
 The standalone SDC states the port budgets above in plain SDC, so that any timer can
 read it. The small text views (LEF, Liberty and SDC) are committed under
 ``views/rdet_part/`` and ``views/rdet_top/``, and sign-off checks that they equal freshly
