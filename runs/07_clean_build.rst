@@ -252,9 +252,70 @@ the second run:
      - Running when this record was written
      - not known
 
-The Liberty model's miss has the cause already seen in the partition's view: the timing
-model leaves out the wire from the last cell to the output pin. It is listed in the open
-items.
+The cause of the Liberty model's miss and its fix are given below.
+
+Liberty model's output load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output wire is not left out of the model. On the routed top, ``rpt_tdata[21]`` is
+driven by a ``sg13g2_buf_1`` whose net carries 0.0272 pF of its own wire and pins besides
+the 0.010 pF set on the port, and the wire after the buffer adds 0.003 ns::
+
+   Fanout       Cap      Slew     Delay      Time   Description
+        1    0.0372    0.2427    0.2711    4.6079 ^ output10287/X (sg13g2_buf_1)
+                       0.2428    0.0031    4.6111 ^ rpt_tdata[21] (out)
+
+``write_timing_model`` gives that 0.0272 pF as the output pin's capacitance and indexes
+the pin's tables by the external load alone. OpenSTA adds the pin capacitance to the load
+when it reads the model, and gives 4.611 ns for the port at 0.010 pF. The views check
+reads the table at 0.010 pF alone, which gives 4.489 ns, so it misses the buffer's delay
+into its own net. Any timer that does not load a driver with its output pin's capacitance
+reads the model the same way. The partition's hand-off view has the same form (up to
+0.172 ns on ``evt_data``).
+
+``flow/views_corner.tcl`` now samples each output table again at its index plus the net's
+load and writes the output pin's capacitance as zero. The Liberty check on run 07's top,
+and run by hand on the partition, with their extracted parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Corner
+     - Before
+     - After, late
+     - After, early
+   * - Slow
+     - 53 arcs outside, -0.141 ns
+     - 1,624 arcs pass, -0.002 ns
+     - +0.004 ns
+   * - Typical
+     - 30 arcs outside, -0.081 ns
+     - 1,624 arcs pass, -0.002 ns
+     - +0.005 ns
+   * - Fast
+     - 12 arcs outside, -0.046 ns
+     - 1,624 arcs pass, -0.002 ns
+     - +0.003 ns
+   * - Partition, slow
+     - 194 arcs outside, -0.172 ns
+     - 852 arcs pass, -0.004 ns
+     - 0.000 ns
+
+A negative figure is a model earlier than the routed timing. The early arcs compare the
+model's one clock-to-output with the routed early arrival. OpenSTA reads the same delay
+from the model before and after the change (``rpt_tdata[21]`` 4.611 ns both times). Up to
+0.2 pF on four top outputs at the slow corner, the model stays within 0.008 ns of the
+routed timing, early. ``make views-fault`` now also gives the Liberty check a model with
+``rpt_tdata[21]`` 0.15 ns early, and the check fails at the slow and fast corners (4 arcs
+outside each).
+
+The partition's model that the top's flow reads (``flow/abstract.tcl``) is unchanged,
+since OpenSTA counts its output pins' capacitance. Read that way, its ``evt_data`` outputs
+are within 0.002 ns of the routed partition at the slow corner. The partition's hand-off
+views at the typical and fast corners were checked only after the change (852 arcs pass,
+worst -0.003 ns). The views in ``views/`` are still the ones written before the change
+and must be built and committed again.
 
 A second build from a clean checkout
 ------------------------------------
