@@ -346,11 +346,11 @@ and pins of each output's own net are already counted in the tables, so the outp
 have zero capacitance, and a timer gives the same delay whether or not it adds an output
 pin's capacitance to the load. On run 07's top the model's setup, hold and
 clock-to-output arcs agree with the routed top and its parasitics within 0.005 ns at
-each corner, against the 0.020 ns or 2% that ``make views-check`` allows at the SDC's
-0.010 pF. At larger loads the model's clock-to-output is slightly early, by up to 0.008
-ns at 0.2 pF on the four outputs measured at the slow corner. The model also gives the
-late clock-to-output for early analysis, up to 0.005 ns after the routed early arrival,
-so keep at least that much hold margin at the registers that capture the top's outputs.
+each corner at the SDC's load of 0.010 pF, as ``make views-check`` checks. At larger
+loads the model's clock-to-output is slightly early, by up to 0.008 ns at 0.2 pF on the
+four outputs measured at the slow corner. The model also gives the late clock-to-output
+for early analysis, up to 0.005 ns after the routed early arrival, so keep at least that
+much hold margin at the registers that capture the top's outputs.
 
 The standalone SDC states the port budgets above in plain SDC, so that any timer can
 read it. The small text views (LEF, Liberty and SDC) are committed under

@@ -119,16 +119,24 @@ Project checks
        and scan chains
      - ``make ci``
      - The partition's pins moved west onto Metal4
+   * - Hand-off views, ``make views-check``
+     - Both levels' standalone SDC give the working constraints' port slacks within 1 ps
+       in every mode and corner, and the top's Liberty model gives the routed top's
+       setup, hold and clock-to-output within 0.020 ns or 2% at every corner
+     - ``make signoff``
+     - A frame input budget of 3.6 ns in the SDC, ``rpt_tdata[21]`` 0.15 ns early in the
+       model
 
-``make own-faults`` runs each planted fault above except those of the stuck-cell and
-power checks, and passes only when each check fails in the way its fault file states. It
-passed after run 05, on that run's placed databases. The stuck-cell test carries its
+``make own-faults`` runs each planted fault above except those of the stuck-cell, power
+and views checks, and passes only when each check fails in the way its fault file states.
+It passed after run 05, on that run's placed databases. The stuck-cell test carries its
 faults in its macro models, and the power faults reuse a passing power run, so they run
 apart::
 
    tests/power/faults.sh --from build/power/run
 
 After run 05 the seven cases without ``--slow`` failed as required on that run's files.
+The views faults run on built views with ``make views-fault``.
 
 Results
 ~~~~~~~
