@@ -1,4 +1,4 @@
-# deliberate test bug: rpt_tdata[21]'s clock-to-output is 0.15 ns early in the Liberty model
+# Liberty fault: rpt_tdata[21] clock-to-output 0.15 ns early
 /^ *pin\("/ { port = ($0 ~ /"rpt_tdata\[21\]"/) }
 /^ *(cell_rise|cell_fall|rise_transition|fall_transition)\(/ { delay = ($0 ~ /cell_(rise|fall)/) }
 port && delay && /values\("/ {
