@@ -35,6 +35,7 @@ module rdet_reg_host
   int unsigned ack_cycles;
   int unsigned accesses;
   int unsigned longest_access;
+  bit limit_on;
 
   initial begin
     reg_req = 1'b0;
@@ -52,6 +53,7 @@ module rdet_reg_host
     reg_down_at_edge = 1'b1;
     accesses = 0;
     longest_access = 0;
+    limit_on = 1'b1;
   end
 
   // Serve posted requests, holding reg_req high when the next one follows at once
@@ -163,7 +165,7 @@ module rdet_reg_host
         ack_raise_time = edge_time;
         ack_cycles = int'(cycle - start_cycle);
         accesses++;
-        if (!disturbed && start_cycle >= core_up_cycle + 4) begin
+        if (limit_on && !disturbed && start_cycle >= core_up_cycle + 4) begin
           if (ack_cycles > longest_access)
             longest_access = ack_cycles;
           if (ack_cycles > REG_ACCESS_LIMIT)

@@ -1166,6 +1166,40 @@ module rdet_tb;
       end
     end
     stop_frame_traffic();
+    reset_in_partition_reads();
+  endtask
+
+  // Core reset in a partition read on a slow core clock
+  // On a slow core clock the request crosses again within a few core cycles of the reset, so a
+  // partition access that the reset cut off must not answer it. The access limit holds at the
+  // stated clock only and is not checked here.
+  task automatic reset_in_partition_reads();
+    logic [31:0] data;
+    bit lost;
+    $display("resets: core reset in partition reads on a %0.0f ns core clock", SLOW_CORE_PERIOD);
+    host.limit_on = 1'b0;
+    core_period = SLOW_CORE_PERIOD;
+    core_cycles(2);
+    for (int part = 0; part < 4; part++) begin
+      for (int k = 0; k < 10; k++) begin
+        fork
+          host.transfer(1'b0, part_address(part, PART_BIN_SHIFT), 32'h0, 1'b0, data, lost);
+          begin
+            wait (host.active);
+            core_cycles(k);
+            #(random_ns(SLOW_CORE_PERIOD - 1.0));
+            pulse_resets(1'b1, 1'b0, 1'b0, RESET_CORE_MIN_NS, 0.0, 0.0);
+          end
+        join
+        if (lost || data !== 32'd8)
+          fail($sformatf("resets: core reset in core cycle %0d of a partition %0d read gave %h%s",
+                         k, part, data, lost ? ", lost" : ""));
+      end
+    end
+    core_period = nominal_core_period;
+    host.limit_on = 1'b1;
+    wait_ready("partition reads");
+    host.check(part_address(1, PART_BIN_SHIFT), 32'd8, 32'hFFFFFFFF, "BIN_SHIFT after partition reads");
   endtask
 
   // Memory BIST through the TAP
