@@ -87,7 +87,7 @@ echo "== building the bench with the enable monitors ($name) in $dir"
 start=$SECONDS
 if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
     --timescale "$timescale" --top-module sram_enable_top --Mdir "$dir/obj" \
-    "${kit[@]}" "${sources[@]}" "$here/sram_enable_monitor.sv" "$here/sram_enable_top.sv" \
+    "${kit[@]}" "${sources[@]}" "$here/sram_enable_monitor.sv" "$here/sram_request_monitor.sv" "$here/sram_enable_top.sv" \
     > "$dir/build.log" 2>&1; then
   tail -20 "$dir/build.log"
   echo "== build failed, see $dir/build.log"
@@ -127,6 +127,7 @@ directory, expected, tests = sys.argv[1], sys.argv[2].split(), sys.argv[3:]
 failures = 0
 totals = defaultdict(lambda: [0, 0, 0, 0])
 summary = re.compile(r"^sram_enable: SUMMARY (\S+) ([AB]) (\S+) cycles (\d+) enables (\d+) bist_enables (\d+) idle (\d+)$")
+requests = re.compile(r"^sram_enable: REQUESTS (\S+) accesses (\d+) unrequested (\d+)$")
 for test in tests:
     log = open(f"{directory}/{test}.log").read().splitlines()
     code = open(f"{directory}/{test}.status").read().strip()
@@ -135,8 +136,22 @@ for test in tests:
         print(f"sram_enable: FAIL {test}: the bench did not pass (exit {code}), see {directory}/{test}.log")
         failures += 1
     for line in log:
-        if line.startswith("sram_enable: IDLE"):
+        if line.startswith("sram_enable: IDLE") or line.startswith("sram_enable: UNREQUESTED"):
             print(f"sram_enable: {test}: {line[len('sram_enable: '):]}")
+    # Judge the descriptor stores' accesses against their requests
+    stores = 0
+    for line in log:
+        match = requests.match(line)
+        if not match:
+            continue
+        stores += 1
+        path = re.sub(r"^sram_enable_top\.bench\.|\.u_request$", "", match.group(1))
+        if int(match.group(3)):
+            print(f"sram_enable: FAIL {test}: {path} made {match.group(3)} of {match.group(2)} accesses without a request")
+            failures += 1
+    if stores != 4:
+        print(f"sram_enable: FAIL {test}: {stores} descriptor store monitors reported, 4 expected")
+        failures += 1
     seen = defaultdict(int)
     run_enables = defaultdict(int)
     run_idle = 0
@@ -184,7 +199,7 @@ PY
 status=${status:-0}
 
 if [ $expect_fail -eq 1 ]; then
-  if [ "$status" -ne 0 ] && grep -q 'sram_enable: IDLE' "$dir"/*.log; then
+  if [ "$status" -ne 0 ] && grep -q -E 'sram_enable: (IDLE|UNREQUESTED) ' "$dir"/*.log; then
     echo "== check failed on the fault, as it must"
     exit 0
   fi

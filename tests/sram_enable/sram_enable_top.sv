@@ -42,4 +42,10 @@ module sram_enable_top;
     .bist_men(B_BIST_MEN), .bist_wen(B_BIST_WEN), .bist_ren(B_BIST_REN)
   );
 
+  // Tie each descriptor store's accesses to its requests
+  bind rdet_desc_store sram_request_monitor u_request (
+    .clk(clk), .rst_n(rst_n), .access(mem_access), .write_request(desc_valid),
+    .register_request(reg_read), .fitter_request(fit_read)
+  );
+
 endmodule
