@@ -39,8 +39,9 @@ TAP, and checks every report and read against the case. It runs these tests:
      - The top's and the partitions' registers, broadcast and unmapped addresses,
        template loads, back-to-back requests
    * - ``resets``
-     - Each reset alone and all three together at their least lengths, and random sets
-       of resets in traffic (seeds 1 and 2)
+     - Each reset alone and all three together at their least lengths, random sets of
+       resets in traffic (seeds 1 and 2), and a core reset in each of the first ten core
+       cycles of a read from each partition on a 1,000 ns core clock
    * - ``mbist``
      - IDCODE and BYPASS, BIST runs on a quiet core and in traffic, a core reset and a TAP
        reset during a run
@@ -49,6 +50,48 @@ Each test prints ``BENCH PASS`` or the failing compare. Sign-off runs the tests 
 coverage, on mutants and on the final netlists. At RTL freeze (commit 450d912) the bench
 covered 99.1% of lines and 98.6% of branches in the partition and 99.2% and 97.2% at the
 top.
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all of the top's modules. The bench catches 24 of them,
+against a bar of 26. Since run 06 it also catches a configuration request that a core
+reset leaves high. The ``resets`` test finds it by slowing the core clock to 1,000 ns,
+so that a read crosses the register bridge again before the partition has answered the
+request that the reset cut off, and by checking the read data. The bench sees none of
+the other six, for the reasons in the table, and the memory enable check catches one of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Why the bench does not see it
+   * - ``u_track.u_merge.advance`` stuck at 1, order of service between partitions
+     - Each channel's events come from one partition, so the order moves events by a
+       few cycles and never changes what one channel's accumulators hold. It reaches a
+       port only when two partitions still hold events of a dwell in the cycle that dwell
+       closes, 64 frames after its end, where the order decides which of them is late.
+       Only a fitter backlog of over 64 frames leads there. The reference model works in
+       whole frames and cannot say which events are late, so the cases keep the backlog
+       under 32 frames, and the interface leaves the order free.
+   * - ``u_part0.u_store.reg_read`` stuck at 1, memory reads that nothing takes
+     - Only the macro's pins change, and the bench may not reach inside the design. The
+       memory enable check counts these accesses against the store's requests and fails.
+   * - ``u_bridge.u_core_reset.first`` without reset, the bridge's core half released a
+       core cycle earlier
+     - At the stated clocks both variants leave reset before the register half can launch
+       its first request. On a slower core clock the access is acknowledged a core cycle
+       sooner, which breaks no rule of the interface.
+   * - ``u_part2.u_bist.count`` stops at 29 instead of 31
+     - The count is compared only at 1, 2 and 21 or more.
+   * - ``u_part1`` descriptor term of the root-gate enable
+     - The gate closes for one edge after the descriptor's event has left the partition.
+       No event, credit or frame crosses the partition's edge then, and a configuration
+       request waits a cycle, so the partition only pauses.
+   * - ``u_track.u_fitter.high_valid`` and its lost reset
+     - Its input is held at 0 in reset, so the clock edges of every reset clear it.
 
 Sign-off
 --------
@@ -88,9 +131,11 @@ Project checks
      - Built in, the stuck-cell macro models
    * - Memory enables, ``tests/sram_enable``
      - No macro port is enabled in a cycle without a read or write, in the ``workload``,
-       ``partial``, ``idle`` and ``mbist`` tests, and every port is used
+       ``partial``, ``idle`` and ``mbist`` tests, and every port is used. Each descriptor
+       memory is accessed only for a descriptor write, a register read or a fitter read.
      - ``make ci``, ``make signoff``
-     - The single-port wrapper's enable held high
+     - The single-port wrapper's enable held high, and the descriptor store reading in
+       every cycle
    * - Scan shift, ``tests/scan_shift``
      - The ten chains traced through both final netlists, each scan flop on one chain,
        and each chain flushed with zeros, ones and random bits (Verilator) and in a
