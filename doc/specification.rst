@@ -498,9 +498,12 @@ resistances, and capacitance 12% up at the slow corner and 12% down at the fast 
 The SPEF is read before the constraints, so that the port budgets take their reference
 registers with the wires, and again after them. Timed in this way, the flow's slack and
 sign-off's agree within 0.002 ns on the 40 worst setup and hold endpoints of both levels
-(run 05 databases). The tolerance is set at 0.05 ns, and the routed repair aims that far
-above zero, because the nets that the repair touches are routed again afterwards and
-their new wires are not timed before sign-off.
+(run 05 databases), and within 0.002 ns on the worst endpoint of run 08's partition.
+The tolerance is set at 0.05 ns. The routed repair is followed by a new route of every
+net, which moved the worst path of run 08's partition by 0.13 ns (+0.063 ns repaired,
+-0.068 ns routed again), so the repair aims 0.20 ns above zero. The last routed repair
+then times the final wires, and where setup lies within the tolerance of zero, or hold
+misses, it repairs them and routes again.
 
 Every repair holds data transitions to 1 ns at the slow corner, about 12% of the core
 period. Liberty allows 2.5 ns, where a cell's delay grows steeply with its input

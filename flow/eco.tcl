@@ -44,9 +44,11 @@ if {[info exists eco_design_on_estimate] && $eco_design_on_estimate} {
   report_worst_slack -min
 }
 
-# Aim above zero by the tolerance between this timing and sign-off's
-# The earlier stages' margin covers estimated wires, which this extraction replaces.
-repair_setup eco $signoff_tolerance
+# Aim above zero by the tolerance between this timing and sign-off's, and by the change of a new route
+# The earlier stages' margin covers estimated wires, which this extraction replaces. Every net is routed
+# again below, which moved the partition's worst path by 0.13 ns in run 08.
+set eco_setup_margin [expr {$signoff_tolerance + 0.15}]
+repair_setup eco $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

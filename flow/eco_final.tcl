@@ -1,4 +1,4 @@
-# Last routed repair of slew and load
+# Last routed repair of slew, load and timing
 
 source flow/common.tcl
 read_db $build/eco.odb
@@ -15,18 +15,25 @@ source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set block [ord::get_db_block]
-puts "eco_final: slew and load on the routed database"
+puts "eco_final: slew, load and timing on the routed database"
 report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
+report_worst_slack -min
 
-# Leave the database as it is when slew and load are met
+# Leave the database as it is when slew, load and timing are met
 # Each routing again moves long wires, so a round that the test modes' hold needed can leave a pin over
-# its limit (run 07 top: a memory's BIST address pin at 0.6185 ns against 0.5952 ns).
+# its limit (run 07 top: a memory's BIST address pin at 0.6185 ns against 0.5952 ns), and the functional
+# repair's new route can lose setup (run 08 partition: +0.063 ns repaired, -0.068 ns once routed again).
+# Setup is repaired within the tolerance of sign-off's timing. Hold, which this extraction gives within
+# 0.002 ns of sign-off at the fast corner, is repaired on a miss only, since a round costs a full route.
 set violations [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$violations == 0} {
-  puts "eco_final: slew and load are met, nothing to repair"
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+if {$violations == 0 && $setup >= $signoff_tolerance && $hold >= 0} {
+  puts "eco_final: slew, load and timing are met, nothing to repair"
   exit
 }
-puts "eco_final: $violations slew and load violations"
+puts "eco_final: $violations slew and load violations, setup [format %.3f $setup] ns, hold [format %.3f $hold] ns"
 
 # Note each cell's master and place, to find what the repair touches
 set before [dict create]
@@ -42,6 +49,12 @@ if {[info exists eco_design_on_estimate] && $eco_design_on_estimate} {
   estimate_parasitics -placement
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin
   read_routed $build/eco_final
+}
+if {$setup < $signoff_tolerance} {
+  repair_setup eco [expr {$signoff_tolerance + 0.15}]
+}
+if {$hold < 0} {
+  repair_timing -hold -hold_margin $hold_margin
 }
 detailed_placement
 
@@ -90,3 +103,11 @@ report_design_area
 write_db $build/eco.odb
 write_def $build/final.def
 write_verilog $build/final.v
+
+# Report the final wires' timing
+# The database is written first, since an extraction drops the router's min-area patches.
+extract_routed $build/eco_final_routed
+read_routed $build/eco_final_routed
+puts "eco_final: timing of the new route"
+report_worst_slack -max
+report_worst_slack -min
