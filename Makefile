@@ -68,8 +68,11 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	$(if $(filter $(2),$(MODE_HOLD_STAGES)),$(foreach mode,$(HOLD_MODES_$(1)),\
 	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) $(MODE_HOLD_SCRIPT_$(2)) 2>&1 \
 	    | tee $(BUILD)/$(1)/$(2)_$(mode).log &&) true)
-	$(if $(filter $(2),eco),LEVEL=$(1) CORNERS="$(5)" $(OPENROAD) flow/eco_final.tcl 2>&1 \
-	  | tee $(BUILD)/$(1)/eco_final.log)
+	$(if $(filter $(2),eco),for round in 1 2 3 4; do \
+	  LEVEL=$(1) CORNERS="$(5)" ROUND=$$$$round $(OPENROAD) flow/eco_final.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/eco_final_$$$$round.log || exit 1; \
+	  grep -q '^eco_final: done' $(BUILD)/$(1)/eco_final_$$$$round.log && break; \
+	done)
 endef
 REPAIR_CORNERS := slow fast
 
