@@ -502,8 +502,11 @@ sign-off's agree within 0.002 ns on the 40 worst setup and hold endpoints of bot
 The tolerance is set at 0.05 ns. The routed repair is followed by a new route of every
 net, which moved the worst path of run 08's partition by 0.13 ns (+0.063 ns repaired,
 -0.068 ns routed again), so the repair aims 0.20 ns above zero. The last routed repair
-then times the final wires, and where setup lies within the tolerance of zero, or hold
-misses, it repairs them and routes again.
+then times the final wires, and where setup lies within the tolerance of zero, hold
+misses or a slew or load limit is broken, it repairs them and routes again, for up to
+three rounds, each in a session of its own. A second extraction in one session reads a
+new route slow (by up to 0.53 ns on run 08's partition), so every round's route is timed
+by the next session's first extraction.
 
 Every repair holds data transitions to 1 ns at the slow corner, about 12% of the core
 period. Liberty allows 2.5 ns, where a cell's delay grows steeply with its input

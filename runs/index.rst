@@ -123,6 +123,37 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0 (global route)
      - 0
      - 54.3% of 1.476 mm2
+   * - 08
+     - 95ae92d
+     - ``rdet_part``
+     - GDS, clean checkout, sign-off
+     - -0.068
+     - -0.14
+     - pass
+     - 0 (global route)
+     - not read
+     - 54%
+   * - 08
+     - 55fedac
+     - ``rdet_part``
+     - GDS, clean checkout, sign-off
+     - +0.395
+     - 0.00
+     - +0.046 (fast)
+     - 0 (global route)
+     - 0
+     - 54%
+   * - 08
+     - fdce689
+     - ``rdet_top``
+     - global route (congestion after repair)
+     - +0.05 (global route, before repair)
+     -
+     - -0.08 (before repair)
+     - GRT-0116
+     - not run
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
-:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`.
+:doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
+:doc:`08_repeatable_build`.
