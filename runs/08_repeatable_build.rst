@@ -121,7 +121,7 @@ extracts afresh, for up to three rounds and a last timing.
      - -0.0045
      - -0.068
      - +0.3948 (SIGNOFF PASS)
-     - not run when this was written
+     - +0.0947 (SIGNOFF PASS)
 
 Note that a net that a routed repair creates or changes has no parasitics for the rest of
 that repair (``EST-0027``: no estimated parasitics, using wire load models), so the repair
@@ -176,8 +176,12 @@ to 4 tracks each, in the spine between x = 1,649 and 1,750 um and y = 799 and 1,
 on nets of the confidence accumulators, the event merger and their gated clocks. In this
 build the placement repairs had sized 500 of the top's scan flops to
 ``sg13g2_sdfrbpq_2`` (none in run 07), while its standard-cell area at the clock tree was
-lower (603,078 um2 against 610,811 um2). The cause was not found in this run, and no top
-sign-off was run.
+lower (603,078 um2 against 610,811 um2). The cause was not found in this run.
+
+The top built again with the flow of 5a1e1ea, on that build's partition views, passed
+global route with no overflow after every repair (setup +0.51 ns and hold +0.08 ns on
+global-route estimates, against the top's 0.6 ns pre-route margin) and was in detailed
+routing when this was written. No top sign-off was run in run 08.
 
 Partition sign-off
 ------------------
@@ -216,6 +220,17 @@ whose only change is its committed views, from the clean checkout's build folder
    * - Cell area
      - 556,077 um2
      -
+
+The partition built with the flow of commit 5a1e1ea, the last routed repair in sessions
+of their own, was signed off at commit 9a4db0c in the same way (setup +0.0947 ns against
++0.095 ns in the flow's last session, hold +0.0490 ns, clock slew 96.0 ps, IR drop 0.048%
+and 0.058%, DRC 0 markers, LVS 11 of 11, cell area 555,288 um2)::
+
+   PASS  drc          3 of 3 items passed, 2666 s
+   SIGNOFF PASS rdet_part: 30 passed; not applicable: frozen, levels, faults, record
+
+Its stages before the routed repair were built at earlier commits in that checkout, from
+stage inputs equal to those of 5a1e1ea, which make's content keys confirmed.
 
 What was not run: the top of this flow (it stopped at global route), the project's own
 checks on run 08 (they need the top), and the release runs.

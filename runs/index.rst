@@ -144,6 +144,16 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 54%
    * - 08
+     - 9a4db0c
+     - ``rdet_part``
+     - GDS, clean checkout, sign-off (PASS)
+     - +0.095
+     - 0.00
+     - +0.049 (fast)
+     - 0 (global route)
+     - 0
+     - 54%
+   * - 08
      - fdce689
      - ``rdet_top``
      - global route (congestion after repair)
