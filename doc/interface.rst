@@ -480,6 +480,14 @@ synchronizer in its own domain. After ``rst_core_n`` or ``rst_reg_n`` ends, the 
 follow at once. After ``trst_n`` ends, the TAP stays in Test-Logic-Reset for 2 more
 ``tck`` cycles, so hold ``tms`` high for those cycles, as after any TAP reset.
 
+A register request held over a core reset is made once the core has left the reset. On a
+``clk_core`` period of 200 ns or more, where each step of the bridge in the register domain
+fits within one core cycle, its timing is fixed. The request is acknowledged in the core
+cycle in which a request started just after the 8th rising edge of ``clk_core`` after
+``rst_core_n`` rises would be. For example, a partition register read that is acknowledged
+10 core edges after it starts alone is acknowledged 18 core edges after the reset ends. At
+the stated clocks the synchronizers of the register domain set the time instead.
+
 Where requests meet
 -------------------
 

@@ -29,6 +29,10 @@ CLOSE_OFFSET = 63
 SCAN_LAGS = 17
 ID_VALUE = 0x52444554
 
+# Register request held over a core reset, on a clk_core of 200 ns or longer: it counts as
+# launched just after this rising edge of clk_core after rst_core_n rises
+RESET_TAKE_EDGE = 8
+
 # Top register addresses
 REG_ID = 0x000
 REG_STATUS = 0x001
@@ -74,6 +78,12 @@ COEFFICIENT = (0, 1, 0, -1)
 
 def part_address(part, offset):
     return PART_BASE + 0x100 * part + offset
+
+
+def reset_ack_edges(alone):
+    """Core edges from the end of a core reset to the acknowledge of a request held over it,
+    given the edges from the launch of the same request to its acknowledge when made alone."""
+    return RESET_TAKE_EDGE + alone
 
 
 def clamp_dwell_k(value):

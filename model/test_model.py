@@ -287,6 +287,13 @@ def test_registers():
     assert model.read(0x7FF) == 0
 
 
+# Register request held over a core reset, as the bench times it on a 1,000 ns core clock
+def test_reset_release():
+    assert rm.reset_ack_edges(5) == 13
+    assert rm.reset_ack_edges(10) == 18
+    assert rm.reset_ack_edges(11) == 19
+
+
 def main():
     checks = [(name, value) for name, value in globals().items() if name.startswith('test_')]
     failed = 0

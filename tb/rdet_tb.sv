@@ -219,6 +219,26 @@ module rdet_tb;
   always @(posedge rst_core_n)
     core_release_time = $realtime;
 
+  // Count core edges to an acknowledge from the end of a core reset and from a launch
+  longint unsigned release_edge;
+  longint unsigned ack_edge;
+
+  always @(posedge rst_core_n)
+    release_edge = frames.cycle;
+
+  always @(posedge clk_reg)
+    if (reg_ack === 1'b1)
+      ack_edge = frames.cycle;
+
+  longint unsigned launch_edge;
+  bit last_request;
+
+  always @(posedge clk_reg) begin
+    if (reg_req && !last_request)
+      launch_edge = frames.cycle;
+    last_request = reg_req;
+  end
+
   // Helpers
   function automatic logic [255:0] random_frame();
     logic [255:0] data;
@@ -1166,40 +1186,82 @@ module rdet_tb;
       end
     end
     stop_frame_traffic();
-    reset_in_partition_reads();
+    reset_in_slow_reads();
   endtask
 
-  // Core reset in a partition read on a slow core clock
+  // Core reset in register reads on a slow core clock
   // On a slow core clock the request crosses again within a few core cycles of the reset, so a
   // partition access that the reset cut off must not answer it. The access limit holds at the
-  // stated clock only and is not checked here.
-  task automatic reset_in_partition_reads();
+  // stated clock only and is not checked here. Each read is timed once alone and once over the
+  // reset, which must add exactly the core edges of the release.
+  logic [7:0] part_offsets[10] = '{PART_BIN_SHIFT, PART_CHAN_EN, PART_DWELL_K, PART_PRI_EPOCH, PART_HIST_SEL,
+                                   PART_DESC_COUNT, PART_DROP_COUNT, PART_FILL, PART_THRESH + 8'd2,
+                                   PART_TEMPLATE + 8'd3};
+  logic [31:0] part_values[10] = '{32'd8, 32'h0, 32'd12, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, THRESH_RESET, 32'h0};
+  logic [11:0] top_addresses[10] = '{REG_DWELL_K, REG_ID, REG_CONF_STEP, REG_CONF_LEVEL, REG_PRI_WINDOW,
+                                     REG_SCAN_FLOOR, REG_SCAN_FRAC, REG_DWELL_COUNT, REG_CHAN_ENABLE,
+                                     REG_CHAN_INFO + 12'd9};
+  logic [31:0] top_values[10] = '{32'd12, ID_VALUE, CONF_STEP_RESET, CONF_LEVEL_RESET, PRI_WINDOW_RESET,
+                                  32'hFFFF_FFFF, 32'd128, 32'h0, 32'h0, 32'h0900_0000};
+
+  task automatic reset_in_slow_reads();
+    logic [11:0] address;
+    logic [31:0] expected;
     logic [31:0] data;
+    longint unsigned alone;
+    longint unsigned edges;
+    realtime assert_time;
+    int unsigned timed;
     bit lost;
-    $display("resets: core reset in partition reads on a %0.0f ns core clock", SLOW_CORE_PERIOD);
+    $display("resets: core reset in register reads on a %0.0f ns core clock", SLOW_CORE_PERIOD);
     host.limit_on = 1'b0;
     core_period = SLOW_CORE_PERIOD;
     core_cycles(2);
-    for (int part = 0; part < 4; part++) begin
-      for (int k = 0; k < 10; k++) begin
+    timed = 0;
+
+    // Start from a reset, so that each read alone finds the partitions' gates held open by the
+    // clear, as the read over a reset does
+    pulse_resets(1'b1, 1'b0, 1'b0, RESET_CORE_MIN_NS, 0.0, 0.0);
+    for (int target = 0; target < 5; target++) begin
+      for (int k = 0; k < (target < 4 ? 10 : 6); k++) begin
+        address = target < 4 ? part_address(target, part_offsets[k]) : top_addresses[k];
+        expected = target < 4 ? part_values[k] : top_values[k];
+
+        // Time the read alone, once the core has left the last reset
+        core_cycles(RESET_LEAVE_EDGES);
+        host.read(address, data);
+        alone = ack_edge - launch_edge;
+
         fork
-          host.transfer(1'b0, part_address(part, PART_BIN_SHIFT), 32'h0, 1'b0, data, lost);
+          host.transfer(1'b0, address, 32'h0, 1'b0, data, lost);
           begin
             wait (host.active);
             core_cycles(k);
             #(random_ns(SLOW_CORE_PERIOD - 1.0));
+            assert_time = $realtime;
             pulse_resets(1'b1, 1'b0, 1'b0, RESET_CORE_MIN_NS, 0.0, 0.0);
           end
         join
-        if (lost || data !== 32'd8)
-          fail($sformatf("resets: core reset in core cycle %0d of a partition %0d read gave %h%s",
-                         k, part, data, lost ? ", lost" : ""));
+        if (lost || data !== expected)
+          fail($sformatf("resets: core reset in core cycle %0d of a read of %h gave %h%s",
+                         k, address, data, lost ? ", lost" : ""));
+
+        // Time the read that waited over the reset
+        if (!lost && host.ack_raise_time > assert_time) begin
+          edges = ack_edge - release_edge;
+          timed++;
+          if (edges != alone + RESET_TAKE_EDGE)
+            fail($sformatf("resets: read of %h acknowledged %0d core edges after the release, and %0d after its launch alone",
+                           address, edges, alone));
+        end
       end
     end
+    $display("resets: %0d reads that waited over a core reset taken at core edge %0d of the release",
+             timed, RESET_TAKE_EDGE);
     core_period = nominal_core_period;
     host.limit_on = 1'b1;
-    wait_ready("partition reads");
-    host.check(part_address(1, PART_BIN_SHIFT), 32'd8, 32'hFFFFFFFF, "BIN_SHIFT after partition reads");
+    wait_ready("slow reads");
+    host.check(part_address(1, PART_BIN_SHIFT), 32'd8, 32'hFFFFFFFF, "BIN_SHIFT after slow reads");
   endtask
 
   // Memory BIST through the TAP

@@ -78,6 +78,10 @@ package rdet_tb_pkg;
   localparam real RESET_REG_MIN_NS = 160.0;
   localparam real RESET_TAP_MIN_NS = 100.0;
 
+  // A request that waits over a core reset counts as launched after this core edge of the release
+  localparam longint unsigned RESET_TAKE_EDGE = 8;
+  localparam longint unsigned RESET_LEAVE_EDGES = 12;
+
   int unsigned failures;
 
   // Outputs are judged once the first reset has acted, since a reset that starts low sees no edge
