@@ -12,6 +12,8 @@ module rdet_tb;
   localparam real BIST_HOLD_DELAY = 200.0;
   // A core cycle longer than a status scan, so that every core cycle of a run is captured
   localparam real SLOW_CORE_PERIOD = 1000.0;
+  // A core cycle that holds every register-domain step of the bridge
+  localparam real READ_CORE_PERIOD = 200.0;
   localparam longint unsigned DWELL_FRAMES = 4096;
   localparam longint unsigned IDLE_SETTLE_CYCLES = 2000;
 
@@ -971,6 +973,61 @@ module rdet_tb;
     $display("FIGURE reg_access_cycles %0d", host.longest_access);
     if (host.longest_access == 0)
       fail("regs: no access was timed");
+    reads_beside_descriptors();
+  endtask
+
+  // Partition reads beside a descriptor on a slow core clock
+  // All four partitions see the same pulses, so a read of partition 1 made in the same core
+  // cycle after a descriptor as a read of partition 0 must take as many core edges. The sweep
+  // covers the cycles in which the descriptor is written and the fitter takes it up.
+  function automatic logic [255:0] pulse_frame(logic [7:0] amplitude);
+    logic [255:0] data;
+    data = '0;
+    for (int p = 0; p < 4; p++)
+      data[16 * (4 * p + 3) +: 8] = amplitude;
+    return data;
+  endfunction
+
+  task automatic reads_beside_descriptors();
+    longint unsigned edges[2];
+    logic [31:0] data;
+    int unsigned compared;
+
+    $display("regs: partition reads beside descriptors on a %0.0f ns core clock", READ_CORE_PERIOD);
+    reset_core();
+    plan_write(BROADCAST_BASE + 12'(PART_CHAN_EN), 32'h8);
+    plan_write(BROADCAST_BASE + 12'(PART_THRESH), 32'd50);
+    plan_write(BROADCAST_BASE + 12'(PART_TEMPLATE), 32'h0);
+    plan_write(BROADCAST_BASE + 12'(PART_TEMPLATE + 8'd1), 32'h1000_0000);
+    run_plan();
+    for (int i = 0; i <= SUPPRESS_FRAMES; i++)
+      frames.send('0);
+    frames.settle();
+
+    host.limit_on = 1'b0;
+    compared = 0;
+    for (int offset = DESCRIPTOR_READ_FIRST; offset <= DESCRIPTOR_READ_LAST; offset++) begin
+      for (int part = 0; part < 2; part++) begin
+        frames.send(pulse_frame(8'd80));
+        frames.send('0);
+        core_period = READ_CORE_PERIOD;
+        core_cycles(offset);
+        host.read(part_address(part, PART_BIN_SHIFT), data);
+        edges[part] = ack_edge - launch_edge;
+        core_period = nominal_core_period;
+        frames.settle();
+        core_cycles(DESCRIPTOR_SETTLE_CYCLES);
+      end
+      compared++;
+      if (edges[1] != edges[0])
+        fail($sformatf("regs: a read %0d core cycles after a descriptor took %0d core edges in partition 1 and %0d in partition 0",
+                       offset, edges[1], edges[0]));
+    end
+    host.limit_on = 1'b1;
+    plan_check(part_address(0, PART_DESC_COUNT), 32'(2 * compared), 32'hFFFFFFFF, "descriptors beside reads");
+    plan_check(part_address(1, PART_DESC_COUNT), 32'(2 * compared), 32'hFFFFFFFF, "descriptors beside reads");
+    run_plan();
+    $display("regs: %0d pairs of partition reads timed beside descriptors", compared);
   endtask
 
   // Resets
