@@ -37,11 +37,14 @@ TAP, and checks every report and read against the case. It runs these tests:
        ``complex_taps``)
    * - ``regs``
      - The top's and the partitions' registers, broadcast and unmapped addresses,
-       template loads, back-to-back requests
+       template loads, back-to-back requests, and reads of partitions 0 and 1 in each of
+       the core cycles around a descriptor write on a 200 ns core clock, while all four
+       partitions see the same pulses
    * - ``resets``
      - Each reset alone and all three together at their least lengths, random sets of
-       resets in traffic (seeds 1 and 2), and a core reset in each of the first ten core
-       cycles of a read from each partition on a 1,000 ns core clock
+       resets in traffic (seeds 1 and 2, the report queue in seed 1 only), and a core
+       reset in each of the first ten core cycles of a read from each partition and in
+       the first six of a top register read on a 1,000 ns core clock
    * - ``mbist``
      - IDCODE and BYPASS, BIST runs on a quiet core and in traffic, a core reset and a TAP
        reset during a run
@@ -54,13 +57,21 @@ top.
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all of the top's modules. The bench catches 24 of them,
-against a bar of 26. Since run 06 it also catches a configuration request that a core
-reset leaves high. The ``resets`` test finds it by slowing the core clock to 1,000 ns,
-so that a read crosses the register bridge again before the partition has answered the
-request that the reset cut off, and by checking the read data. The bench sees none of
-the other six, for the reasons in the table, and the memory enable check catches one of
-them.
+Sign-off draws 30 mutants over all of the top's modules. The bench catches 26 of them,
+which meets the bar of 26. Two of them are caught by timing at the register port:
+
+- The bridge's core half released a core cycle early (``u_bridge.u_core_reset.first``
+  without reset). The ``resets`` test times each read on the 1,000 ns core clock twice,
+  alone and held over a core reset, and the second must take exactly the 8 core edges of
+  the release more (interface, Resets).
+- The root-gate enable of partition 1 without its descriptor term. The gate then closes
+  for one edge after a descriptor write, and a configuration request that arrives in that
+  cycle waits one core cycle more. The ``regs`` test sends the same pulses to all four
+  partitions and reads partition 0 and partition 1 at the same point after each
+  descriptor, in each of 7 core cycles around the write, and both reads must take as many
+  core edges.
+
+The bench sees none of the four survivors, for the reasons in the table.
 
 .. list-table::
    :header-rows: 1
@@ -69,29 +80,23 @@ them.
    * - Survivor
      - Why the bench does not see it
    * - ``u_track.u_merge.advance`` stuck at 1, order of service between partitions
-     - Each channel's events come from one partition, so the order moves events by a
-       few cycles and never changes what one channel's accumulators hold. It reaches a
-       port only when two partitions still hold events of a dwell in the cycle that dwell
-       closes, 64 frames after its end, where the order decides which of them is late.
-       Only a fitter backlog of over 64 frames leads there. The reference model works in
-       whole frames and cannot say which events are late, so the cases keep the backlog
-       under 32 frames, and the interface leaves the order free.
+     - The pointer also moves while the merged event waits, so only the order after a
+       wait changes. Each channel's events come from one partition, so the order never
+       changes what one channel's accumulators hold. It reaches a port only when two
+       partitions still hold events of a dwell in the cycle that dwell closes, 64 frames
+       after its end, where the order decides which of them is late. Only a fitter
+       backlog of over 64 frames leads there, and the reference model works in whole
+       frames and cannot say which events are late.
    * - ``u_part0.u_store.reg_read`` stuck at 1, memory reads that nothing takes
      - Only the macro's pins change, and the bench may not reach inside the design. The
        memory enable check counts these accesses against the store's requests and fails.
-   * - ``u_bridge.u_core_reset.first`` without reset, the bridge's core half released a
-       core cycle earlier
-     - At the stated clocks both variants leave reset before the register half can launch
-       its first request. On a slower core clock the access is acknowledged a core cycle
-       sooner, which breaks no rule of the interface.
    * - ``u_part2.u_bist.count`` stops at 29 instead of 31
-     - The count is compared only at 1, 2 and 21 or more.
-   * - ``u_part1`` descriptor term of the root-gate enable
-     - The gate closes for one edge after the descriptor's event has left the partition.
-       No event, credit or frame crosses the partition's edge then, and a configuration
-       request waits a cycle, so the partition only pauses.
+     - Equivalent. The count starts from 0 on every entry to the hold and is compared
+       only at 1, 2 and 21 or more, and every value from 21 up compares alike.
    * - ``u_track.u_fitter.high_valid`` and its lost reset
-     - Its input is held at 0 in reset, so the clock edges of every reset clear it.
+     - Equivalent. Its input is held at 0 in reset, so the first clock edge of every
+       reset clears it. Before that edge it reaches only the next stage's flops, which the
+       reset holds, and the pass state, which is idle in reset.
 
 Sign-off
 --------
