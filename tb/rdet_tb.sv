@@ -993,6 +993,7 @@ module rdet_tb;
     logic [31:0] data;
     int unsigned compared;
 
+    // Fire an impulse template on local channel 3 of every partition
     $display("regs: partition reads beside descriptors on a %0.0f ns core clock", READ_CORE_PERIOD);
     reset_core();
     plan_write(BROADCAST_BASE + 12'(PART_CHAN_EN), 32'h8);
@@ -1000,10 +1001,13 @@ module rdet_tb;
     plan_write(BROADCAST_BASE + 12'(PART_TEMPLATE), 32'h0);
     plan_write(BROADCAST_BASE + 12'(PART_TEMPLATE + 8'd1), 32'h1000_0000);
     run_plan();
+
+    // Load the template and pass the suppression after the enable
     for (int i = 0; i <= SUPPRESS_FRAMES; i++)
       frames.send('0);
     frames.settle();
 
+    // Read each partition at each offset from the frame that ends a pulse
     host.limit_on = 1'b0;
     compared = 0;
     for (int offset = DESCRIPTOR_READ_FIRST; offset <= DESCRIPTOR_READ_LAST; offset++) begin
@@ -1020,10 +1024,12 @@ module rdet_tb;
       end
       compared++;
       if (edges[1] != edges[0])
-        fail($sformatf("regs: a read %0d core cycles after a descriptor took %0d core edges in partition 1 and %0d in partition 0",
+        fail($sformatf("regs: read %0d core cycles after a descriptor, %0d core edges in partition 1, %0d in 0",
                        offset, edges[1], edges[0]));
     end
     host.limit_on = 1'b1;
+
+    // Check that every pulse gave a descriptor
     plan_check(part_address(0, PART_DESC_COUNT), 32'(2 * compared), 32'hFFFFFFFF, "descriptors beside reads");
     plan_check(part_address(1, PART_DESC_COUNT), 32'(2 * compared), 32'hFFFFFFFF, "descriptors beside reads");
     run_plan();
@@ -1257,7 +1263,8 @@ module rdet_tb;
   logic [7:0] part_offsets[10] = '{PART_BIN_SHIFT, PART_CHAN_EN, PART_DWELL_K, PART_PRI_EPOCH, PART_HIST_SEL,
                                    PART_DESC_COUNT, PART_DROP_COUNT, PART_FILL, PART_THRESH + 8'd2,
                                    PART_TEMPLATE + 8'd3};
-  logic [31:0] part_values[10] = '{32'd8, 32'h0, 32'd12, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, THRESH_RESET, 32'h0};
+  logic [31:0] part_values[10] = '{32'd8, 32'h0, 32'd12, 32'h0, 32'h0, 32'h0, 32'h0, 32'h0, THRESH_RESET,
+                                   32'h0};
   logic [11:0] top_addresses[10] = '{REG_DWELL_K, REG_ID, REG_CONF_STEP, REG_CONF_LEVEL, REG_PRI_WINDOW,
                                      REG_SCAN_FLOOR, REG_SCAN_FRAC, REG_DWELL_COUNT, REG_CHAN_ENABLE,
                                      REG_CHAN_INFO + 12'd9};
@@ -1292,6 +1299,7 @@ module rdet_tb;
         host.read(address, data);
         alone = ack_edge - launch_edge;
 
+        // Reset the core in core cycle k of the same read
         fork
           host.transfer(1'b0, address, 32'h0, 1'b0, data, lost);
           begin
@@ -1311,7 +1319,7 @@ module rdet_tb;
           edges = ack_edge - release_edge;
           timed++;
           if (edges != alone + RESET_TAKE_EDGE)
-            fail($sformatf("resets: read of %h acknowledged %0d core edges after the release, and %0d after its launch alone",
+            fail($sformatf("resets: read of %h acknowledged %0d core edges after the release, %0d alone",
                            address, edges, alone));
         end
       end
