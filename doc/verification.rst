@@ -86,7 +86,9 @@ The bench sees none of the four survivors, for the reasons in the table.
        partitions still hold events of a dwell in the cycle that dwell closes, 64 frames
        after its end, where the order decides which of them is late. Only a fitter
        backlog of over 64 frames leads there, and the reference model works in whole
-       frames and cannot say which events are late.
+       frames and cannot say which events are late. The order also moves the partitions'
+       credits by a few cycles, which a register read could time only beside a dwell
+       close, at one dwell of frames for each cycle timed.
    * - ``u_part0.u_store.reg_read`` stuck at 1, memory reads that nothing takes
      - Only the macro's pins change, and the bench may not reach inside the design. The
        memory enable check counts these accesses against the store's requests and fails.
