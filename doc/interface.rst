@@ -523,8 +523,9 @@ Where requests meet
    * - BIST run and functional access
      - No functional access is made during BIST. Requests wait, as above.
    * - Configuration access to a gated partition
-     - The top opens the partition's root clock gate for the whole access, so it is
-       made as in an ungated partition.
+     - The top opens the partition's root clock gate for the whole access, so its
+       result is as in an ungated partition. Opening the gate can add one core cycle to
+       the access.
    * - Channel enabled in mid-traffic
      - As in Channel enable. A descriptor of that channel already queued when its
        histogram is cleared may be correlated before or after the clear.
