@@ -4,7 +4,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/top/synth.v"
-odb = "build/flow/top/eco.odb"
+odb = "build/flow/top/final.odb"
 gds = "build/flow/top/final.gds"
 
 # Modes
