@@ -4,10 +4,10 @@ Integration
 ``rdet_top`` is placed in the chip as a hard block. You receive the top's GDS, which
 contains four placed copies of the hardened partition ``rdet_part``, the partition's
 abstract (LEF and Liberty) and the sign-off report of each level. The ports and registers
-are described in the Interface page. Figures on this page come from run 07 unless a row
-or a sentence names another run. The design is not signed off, and its open items are
-listed in the run record (Run 07: routed repair in every mode and a build from a clean
-checkout).
+are described in the Interface page. Figures on this page come from run 09, the build of
+release 1.0, unless a row or a sentence names another run. Both levels give SIGNOFF PASS
+in that run (Run 09: the top of the current flow, sign-off of both levels and release
+1.0).
 
 Outline and layers
 ------------------
@@ -80,37 +80,37 @@ slow corner, against sign-off's limit.
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Insertion delay, slow / typical / fast (run 07)
-     - Port register skew (limit), run 05
+     - Insertion delay, slow / typical / fast
+     - Port register skew (limit), slow
    * - ``clk_core``
      - 8.696 ns
      - 0.26, 0.05 ns
-     - 3.728 / 2.314 / 1.528 ns
-     - 0.241 ns (0.5 ns), 335 registers
+     - 3.739 / 2.329 / 1.548 ns
+     - 0.232 ns (0.5 ns), 335 registers
    * - ``clk_reg``
      - 40 ns
      - 1.2, 0.05 ns
-     - 3.886 / 2.449 / 1.654 ns
-     - 0.546 ns (1.2 ns), 79 registers
+     - 3.830 / 2.414 / 1.630 ns
+     - 0.521 ns (1.2 ns), 79 registers
    * - ``tck`` in ``func`` and ``mbist``
      - 50 ns
      - 1.5, 0.05 ns
-     - 4.774 / 3.020 / 2.039 ns
-     - 0.398 ns (1.5 ns), 10 registers
+     - 4.565 / 2.867 / 1.929 ns
+     - 0.368 ns (1.5 ns), 11 registers
    * - ``tck`` in ``shift``
      - 50 ns
      - 1.5, 0.05 ns
-     - 4.695 / 2.941 / 1.982 ns
-     - 0.846 ns (1.5 ns), 427 registers
+     - 4.575 / 2.862 / 1.925 ns
+     - 0.384 ns (1.5 ns), 427 registers
    * - ``rdet_part`` ``clk_core`` (abstract)
      - 8.696 ns
      - 0.26, 0.05 ns
-     - 2.198 / 1.387 / 0.934 ns
-     - 0.147 ns (0.5 ns), 421 registers
+     - 2.126 / 1.339 / 0.898 ns
+     - 0.166 ns (0.5 ns), 422 registers
 
-Sign-off's summary figures of run 07 are a clock latency of 4.77 ns (``tck`` in
-``func``, slow corner), a clock skew of 1.28 ns and a port register skew of 0.53 ns at
-the top, and 2.20 ns, 0.34 ns and 0.17 ns in the partition. Timing is checked with 5%
+Sign-off's summary figures are a clock latency of 4.57 ns (``tck`` in ``shift``, slow
+corner), a clock skew of 1.43 ns and a port register skew of 0.52 ns at the top, and
+2.13 ns, 0.31 ns and 0.17 ns in the partition. Timing is checked with 5%
 early and late derates on cells and nets.
 
 Port budgets
@@ -219,7 +219,7 @@ passes nearest each centre and on the VSS strap above it.
      - one strap pitch (1/80 of the height) above each VDD tap
      - y 590.39 and 1,714.99
 
-The supply current comes from the power check of run 05 on the routed netlists of both
+The supply current comes from the power check of run 09 on the routed netlists of both
 levels with their parasitics, at the typical corner and 1.20 V:
 
 .. list-table::
@@ -232,26 +232,26 @@ levels with their parasitics, at the typical corner and 1.20 V:
      - Total
      - Current at 1.20 V
    * - Full load
-     - 90.12 mW
+     - 91.76 mW
      - 2.43 mW
-     - 92.55 mW
-     - 77.1 mA
+     - 94.19 mW
+     - 78.5 mA
    * - Partial load
-     - 28.69 mW
+     - 29.95 mW
      - 0.86 mW
-     - 29.54 mW
-     - 24.6 mA
+     - 30.81 mW
+     - 25.7 mA
    * - Idle
-     - 7.65 mW
+     - 8.82 mW
      - 0.003 mW
-     - 7.66 mW
-     - 6.4 mA
+     - 8.82 mW
+     - 7.4 mA
 
 The simulation behind these figures has no delays, so glitch power is not included.
 The static IR-drop limit is 2% at 1.25 times full load, that is 1.6% at full load, shared
-as 0.8% in the top's grid and 0.8% in each partition's. Run 07 measured 0.309% (3.71 mV)
-in the top's grid, fed at the six taps, and 0.066% (0.79 mV) in a partition's grid, at
-sign-off's workload power.
+as 0.8% in the top's grid and 0.8% in each partition's. Sign-off measured 0.315% (3.77 mV)
+in the top's grid, fed at the six taps, and 0.058% (0.69 mV) in a partition's grid, at
+its workload power.
 
 Test access
 -----------
@@ -312,8 +312,7 @@ For scan, set ``test_mode`` and ``scan_en`` to 1, hold the three resets high and
        first stage of every synchronizer
      - 2,496 flops and one lockup latch each
 
-Run 07 meets hold in ``shift`` at every corner, +0.015 ns at the fast corner after the
-last routed repair. The flush of all ten chains in simulation passed on run 05's final
+Hold in ``shift`` is met at every corner, +0.033 ns at the fast corner. The flush of all ten chains in simulation passed on run 09's final
 netlists.
 
 Views
@@ -344,11 +343,11 @@ Views
 The Liberty model's output tables are indexed by the load outside the block. The wire
 and pins of each output's own net are already counted in the tables, so the output pins
 have zero capacitance, and a timer gives the same delay whether or not it adds an output
-pin's capacitance to the load. On run 07's top the model's setup, hold and
+pin's capacitance to the load. On the top the model's setup, hold and
 clock-to-output arcs agree with the routed top and its parasitics within 0.005 ns at
 each corner at the SDC's load of 0.010 pF, as ``make views-check`` checks. At larger
 loads the model's clock-to-output is slightly early, by up to 0.008 ns at 0.2 pF on the
-four outputs measured at the slow corner. The model also gives the late clock-to-output
+four outputs measured at the slow corner on run 07's top. The model also gives the late clock-to-output
 for early analysis, up to 0.005 ns after the routed early arrival, so keep at least that
 much hold margin at the registers that capture the top's outputs.
 

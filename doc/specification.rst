@@ -458,24 +458,28 @@ removes that stack at every crossing, and pdngen then stops (PDN-0179, unable to
 the unconnected rails). A strap of any width from 0.6 um up failed where it lay over a rail,
 and straps of 2.0 um failed even when centred between rails.
 
-The top is 3,375.36 x 2,226.42 um (aspect 1.52). A 499.2 um spine runs north to south in
+The top is 3,375.36 x 2,249.10 um (aspect 1.501). A 499.2 um spine runs north to south in
 the middle. Partition 0 lies south-west (MX), 1 north-west (R0), 2 north-east (MY) and
 3 south-east (R180), so every partition's pin band faces the spine next to the clock
 root. The channels between partitions 0 and 1 and between 2 and 3 are seven rows (26.46 um),
 within the 30 um limit. Soft blockages keep the placer out of both channels, so that
 only repeaters stand there (the west channel's first 100 um stay open for the ``tdo``
-register). A
-60.48 um margin below partitions 0 and 3 carries the register port's nets to the spine's
+register). An
+83.16 um margin (22 rows) below partitions 0 and 3 carries the register port's nets to the spine's
 foot. The frame and report stream pins sit on the south edge in channel order, west to
 east, alternating Metal2 and Metal4, with ``clk_core`` and ``rst_core_n`` between the
 streams. The register port's pins sit at the south end of the west edge and the JTAG and
 scan pins at the mouth of the channel between partitions 0 and 1. The dwell record and
-report queue sit at the north end of the spine with their pins facing south. The top
+report queue sit at the north end of the spine with their pins facing south. The top's
+rows stop 1 um from each memory, so that an antenna diode can be placed under a memory
+pin, and a 20 um placement blockage keeps other cells away. Fillers within 4 um of a
+memory's west or east edge are removed in the last flow stage, since the kit's well rules
+want 3.2 um of PWell between a memory's N-buried layer and a row's N-well. The top
 routes up to TopMetal1 and carries its grid on TopMetal2, joined to the partitions'
 TopMetal1 pins. The six taps of each rail lie at the centres of a 3 x 2 tiling of the
-die, on the TopMetal2 straps that pass nearest the tile centres: VDD at x = 562.56,
-1,687.68 and 2,812.80 um and y = 553.61 and 1,666.81 um (the straps' middle lines, 3 um
-below the centres), each VSS tap 27.83 um above its VDD tap.
+die, on the TopMetal2 straps that pass through the tile centres: VDD at x = 562.56,
+1,687.68 and 2,812.80 um and y = 562.28 and 1,686.88 um, each VSS tap on the next strap,
+28.11 um above its VDD tap.
 
 The partition's port budgets follow from registering both sides of its edge: each side
 gets half of the period less the setup uncertainty, (8.696 - 0.26) / 2 = 4.2 ns in

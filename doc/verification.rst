@@ -5,7 +5,8 @@ The reference model in ``model/`` follows the specification bit for bit, and the
 testbench compares the design with it. Sign-off then judges each level from the RTL to
 the GDS. Where sign-off measures nothing, for instance across the hierarchy or in scan
 shift, a check of the project stands in, and each such check is shown to fail on a
-planted fault. Figures on this page come from run 05 unless stated otherwise.
+planted fault. Figures on this page come from run 09, the build of release 1.0, unless
+stated otherwise.
 
 Reference model and testbench
 -----------------------------
@@ -111,8 +112,8 @@ routing and antennas, power and IR drop, DRC and LVS, timing in ``func``, ``shif
 committed views, the levels below, the outline goals and the run record. ``make ci``
 runs the functional checks, and the early sign-off of the placed partition and of the
 top's synthesis. Only SIGNOFF PASS
-signs a level off. Run 05 gave SIGNOFF OPEN at both levels, and its open items are listed
-in the run record (Run 05: RTL freeze and the second full pass).
+signs a level off. Run 09 gave SIGNOFF PASS at both levels, in normal and in release runs
+(Run 09: the top of the current flow, sign-off of both levels and release 1.0).
 
 Project checks
 --------------
@@ -193,7 +194,7 @@ The views faults run on built views with ``make views-fault``.
 Results
 ~~~~~~~
 
-The results are from run 05's final netlists, databases and sign-off's parasitics.
+The results are from run 09's final netlists, routed databases and sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -203,38 +204,37 @@ The results are from run 05's final netlists, databases and sign-off's parasitic
      - Result
      - Verdict
    * - Four-state reset
-     - 4,400 frames on both final netlists, 1 ns register output delay, 1,189 s
+     - 4,400 frames on both final netlists, 1 ns register output delay, 1,032 s
      - pass
    * - BIST stuck cell
      - Five cases, a partition's engine done in 24,580 cycles and the top's in 18,436
-       (not part of run 05, measured with ``tests/bist_stuck/run.sh`` on the frozen RTL,
+       (not part of run 09, measured with ``tests/bist_stuck/run.sh`` on the frozen RTL,
        28 s)
      - pass
    * - Memory enables
-     - No idle enable in 1,460,511 enable cycles of 14 ports
+     - No idle enable in 1,446,061 enable cycles of 14 ports
      - pass
    * - Scan shift
      - Chains 0 to 7 with 2,151 and 2,152 flops, chains 8 and 9 with 2,496 flops and a
-       lockup latch each, 250 s
+       lockup latch each, 217 s
      - pass
    * - Power ratios
-     - Idle 7.65 mW (8.5%) and partial load 28.69 mW (31.8%) against 90.12 mW, 98.9% of
+     - Idle 8.82 mW (9.6%) and partial load 29.95 mW (32.6%) against 91.76 mW, 98.9% of
        flops behind a clock gate
      - pass
    * - Flat timing
-     - ``func`` and ``mbist`` setup -0.143 ns at the slow corner, ``shift`` hold
-       -0.429 ns at the slow corner, 10 unconstrained scan inputs in ``func`` and
-       ``mbist``
-     - fail
+     - Setup +0.095 ns in ``func`` and ``mbist`` and +0.829 ns in ``shift`` at the slow
+       corner, hold +0.049 ns at the fast corner in every mode, no unconstrained endpoint
+     - pass
    * - Physical figures
-     - Partition 54.2%, channels 26.46 um, partition ``clk_core`` insertion 1.36 to
-       2.40 ns, top ``clk_core`` 1.46 to 4.49 ns
+     - Partition 54.3%, channels 26.46 um, partition ``clk_core`` insertion 1.51 to
+       2.38 ns, top ``clk_core`` 1.83 to 4.90 ns
      - pass
 
-The worst flat setup path (``frame_time[0]_reg`` to the report queue's ``wdata[15]_reg``)
-lies in the top alone, and sign-off's slack check of the top passes it. The difference is
-not explained yet. The flat ``shift`` hold miss is the BIST select synchronizer that
-sign-off also reports.
+The worst flat setup path lies inside partition 0 (``half_control[2]_reg`` to
+``partial_im[11]_reg`` of filter engine 0), the path and slack of the partition's own
+sign-off (+0.0947 ns), and the worst flat hold matches the partition's +0.049 ns. Run 05's
+flat misses do not recur on this build.
 
 Limits of the checks
 ~~~~~~~~~~~~~~~~~~~~

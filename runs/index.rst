@@ -163,7 +163,27 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - GRT-0116
      - not run
      - 7.59 mm2 die
+   * - 09
+     - a5a90e9
+     - ``rdet_part``
+     - GDS, clean checkout, sign-off and release (PASS)
+     - +0.095
+     - 0.00
+     - +0.049 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+   * - 09
+     - 1be2754
+     - ``rdet_top``
+     - GDS, clean checkout, sign-off and release (PASS)
+     - +0.330
+     - 0.00
+     - +0.033 (``shift``), +0.076 in ``func``
+     - 0
+     - 0
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
-:doc:`08_repeatable_build`.
+:doc:`08_repeatable_build`, :doc:`09_release`.
