@@ -126,6 +126,9 @@ and the documents, none of the partition's inputs::
    SIGNOFF PASS rdet_top: 31 passed; not applicable: frozen, faults, record
    SIGNOFF PASS rdet_top: 32 passed; not applicable: frozen, faults                 (--release)
 
+The top's release run was repeated at commit 3bf243a, which adds this record and the
+documents, from the same build folder, and gave SIGNOFF PASS again (32 passed).
+
 The release runs leave out the kit's extra DRC rules on a design of over 10,000 cells and
 read the partition's release run for the top's ``levels`` check. The normal runs ran the
 extra rules (862 rules against 590).
