@@ -262,7 +262,7 @@ signoff-own: $(BUILD)/part/final.gds $(BUILD)/top/final.gds $(VIEWS)/SHA256SUMS
 	run bash tests/sram_enable/run.sh; \
 	run $(MAKE) --no-print-directory views-check; \
 	mkdir -p build/power/final; \
-	LEVEL=top CORNER=typ DB=build/flow/top/eco.odb SPEF=build/power/final/rdet_top_typ.spef \
+	LEVEL=top CORNER=typ DB=build/flow/top/final.odb SPEF=build/power/final/rdet_top_typ.spef \
 	  run openroad -no_init -exit -threads 4 tests/power/extract.tcl; \
 	run bash tests/power/run.sh --top build/flow/top/final.v --part build/flow/part/final.v \
 	  --top-spef build/power/final/rdet_top_typ.spef --part-spef build/flow/part/views/rdet_part_typ.spef; \

@@ -2,6 +2,8 @@
 
 set level $::env(LEVEL)
 set build build/flow/$level
+# A level's final database: the top's last stage clears the fillers beside its memories
+set final_db $build/[dict get {part eco.odb top final.odb} $level]
 source flow/${level}_settings.tcl
 
 # Read the kit's technology, cells and macros

@@ -9,7 +9,7 @@ VIEWS_SCRIPTS := flow/views_corner.tcl flow/views_mode.tcl flow/common.tcl
 # Views of one level, written from its final database in one session a corner and a mode
 # $(1) level
 define views_level
-$(VIEWS)/rdet_$(1)/rdet_$(1).gds: $(BUILD)/$(1)/eco.odb $(BUILD)/$(1)/final.gds $(VIEWS_SCRIPTS) \
+$(VIEWS)/rdet_$(1)/rdet_$(1).gds: $(BUILD)/$(1)/final.gds $(VIEWS_SCRIPTS) \
   flow/$(1)_settings.tcl $(foreach mode,$(VIEWS_MODES),constraints/rdet_$(1)_$(mode).sdc)
 	@rm -rf $(VIEWS)/rdet_$(1) && mkdir -p $(VIEWS)/rdet_$(1) $(VIEWS)/work $(VIEWS)/log
 	@for corner in $(VIEWS_CORNERS); do \

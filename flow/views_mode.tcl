@@ -3,7 +3,7 @@
 source flow/common.tcl
 set sdc $::env(SDC)
 set dump $::env(DUMP)
-read_db $build/eco.odb
+read_db $final_db
 
 # Read the corner's parasitics, then the constraints
 # The SPEF is read again after the SDC, as the flow does, since a port load set after the wires were timed

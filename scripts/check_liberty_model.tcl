@@ -11,10 +11,10 @@ set load 0.010
 set tolerance_ns 0.020
 set tolerance_share 0.02
 set excluded {clk_* tck test_mode scan_en scan_in* scan_out* rst_* trst_n}
-puts "check-liberty: $liberty against $build/eco.odb with its $corner parasitics"
+puts "check-liberty: $liberty against $final_db with its $corner parasitics"
 
 # Read the routed level and its parasitics
-read_db $build/eco.odb
+read_db $final_db
 read_routed $views/$design/$design
 
 # Read the functional SDC as the model was written

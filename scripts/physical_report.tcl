@@ -11,7 +11,7 @@ if {[[ord::get_db] getChip] eq "NULL"} {
   if {[info exists ::env(LEVEL)]} {
     set level $::env(LEVEL)
   }
-  set database build/flow/$level/eco.odb
+  set database build/flow/$level/[dict get {part eco.odb top final.odb} $level]
   if {![file readable $database]} {
     fail "no database $database"
   }
