@@ -18,7 +18,8 @@ PART_SOURCES := $(patsubst rtl/rdet_part.sv,$(PART_RTL),$(call design_files,desi
 TOP_SOURCES := $(call design_files,design.json)
 
 # Tools
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The flow's synthesis goals run in order (under make -j, two goals of one call run side by side)
+ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   PROJECT=$(PROJECT) WORK_HOME=$(abspath $(BUILD))/orfs NUM_CORES=$(THREADS) \
   YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
@@ -213,6 +214,8 @@ ci-early: $(BUILD)/part/place.odb
 # Top clock trees, routing and GDS
 # The top's tree and repairs read the partition's timing views
 PART_VIEW_LIBS := $(BUILD)/part/views/rdet_part_slow.lib $(BUILD)/part/views/rdet_part_fast.lib
+# The views' session per corner writes the Liberty with the LEF
+$(PART_VIEW_LIBS) $(BUILD)/part/views/rdet_part_typ.lib: $(BUILD)/part/views/rdet_part.lef ;
 $(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/place.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl,$(BUILD)/top/grt.odb))
@@ -236,9 +239,16 @@ include flow/views.mk
 
 # Full sign-off: both levels to GDS, the sign-off command at each, then the project's own checks
 # The partition's run stays in its default folder, where the top's levels check finds it.
-.PHONY: signoff signoff-part signoff-top signoff-own
-signoff: signoff-part signoff-top signoff-own
-	@echo "signoff: all levels and own checks ran"
+# Flat timing reads the top's sign-off netlist and parasitics, so the own checks follow the sign-off runs, and
+# run also when one of those fails.
+.PHONY: signoff signoff-levels signoff-part signoff-top signoff-own
+signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-levels || failed="$$failed signoff-levels"; \
+	$(MAKE) --no-print-directory signoff-own || failed="$$failed signoff-own"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: all levels and own checks ran and passed"
+signoff-levels: signoff-part signoff-top
 
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
