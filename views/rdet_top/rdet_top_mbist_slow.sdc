@@ -88,7 +88,9 @@ set_false_path -hold -to [get_ports {scan_out[*]}]
 # Register bridge
 # The request toggle and its held address and data cross from clk_reg, and the acknowledge toggle and read
 # data return. The held words settle within one core period, ahead of the toggle's two-flop synchronizer,
-# and the clocks have no phase relation, so hold is dropped.
+# and the clocks have no phase relation, so hold is dropped. The bridge's two reset synchronizers take their
+# inputs across the same pair of clocks and are bounded with them, and one scan chain's stitch crosses from
+# clk_core to clk_reg behind its lockup latch, where scan_en low leaves it uncaptured.
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
@@ -96,7 +98,10 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 
 # BIST control and status
 # The run and select levels cross from tck and the done and fail levels return, each through a two-flop
-# synchronizer, and status is read only after done. Bound them by one core period and drop hold.
+# synchronizer, and status is read only after done. Bound them by one core period and drop hold. The bound
+# from tck also reaches the scan inputs' first flops on clk_core, which keep the scan-input bound above since a
+# port's exception outranks a clock's, and one scan chain's stitch from a lockup latch on tck, where scan_en low
+# leaves it uncaptured.
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_core]
 set_max_delay 8.696 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks tck]

@@ -39,5 +39,7 @@ set_output_delay -clock tck -reference_pin [get_pins {cfg_addr[7]_reg/CLK}] -min
 # Resets
 # Each reset is asserted asynchronously and released through a synchronizer on tck.
 # Bound the port to the synchronizer by one core period and drop hold, since the port has no clock.
+# Test mode bypasses the reset synchronizers, so in this mode the bound reaches every register's reset pin
+# and the partitions' reset pins directly; the resets are held inactive while the chains shift.
 set_max_delay 8.696 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n trst_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n trst_n}]
