@@ -4,10 +4,9 @@ Integration
 ``rdet_top`` is placed in the chip as a hard block. You receive the top's GDS, which
 contains four placed copies of the hardened partition ``rdet_part``, the partition's
 abstract (LEF and Liberty) and the sign-off report of each level. The ports and registers
-are described in the Interface page. Figures on this page come from run 09, the build of
+are described in the Interface page. Figures on this page come from run 10, the build of
 release 1.0, unless a row or a sentence names another run. Both levels give SIGNOFF PASS
-in that run (Run 09: the top of the current flow, sign-off of both levels and release
-1.0).
+in that run (Run 10: release 1.0 from one make signoff).
 
 Outline and layers
 ------------------
@@ -219,7 +218,7 @@ passes nearest each centre and on the VSS strap above it.
      - one strap pitch (1/80 of the height) above each VDD tap
      - y 590.39 and 1,714.99
 
-The supply current comes from the power check of run 09 on the routed netlists of both
+The supply current comes from the power check of run 10 on the routed netlists of both
 levels with their parasitics, at the typical corner and 1.20 V:
 
 .. list-table::
@@ -312,7 +311,7 @@ For scan, set ``test_mode`` and ``scan_en`` to 1, hold the three resets high and
        first stage of every synchronizer
      - 2,496 flops and one lockup latch each
 
-Hold in ``shift`` is met at every corner, +0.033 ns at the fast corner. The flush of all ten chains in simulation passed on run 09's final
+Hold in ``shift`` is met at every corner, +0.033 ns at the fast corner. The flush of all ten chains in simulation passed on run 10's final
 netlists.
 
 Views

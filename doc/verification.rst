@@ -5,7 +5,7 @@ The reference model in ``model/`` follows the specification bit for bit, and the
 testbench compares the design with it. Sign-off then judges each level from the RTL to
 the GDS. Where sign-off measures nothing, for instance across the hierarchy or in scan
 shift, a check of the project stands in, and each such check is shown to fail on a
-planted fault. Figures on this page come from run 09, the build of release 1.0, unless
+planted fault. Figures on this page come from run 10, the build of release 1.0, unless
 stated otherwise.
 
 Reference model and testbench
@@ -112,8 +112,8 @@ routing and antennas, power and IR drop, DRC and LVS, timing in ``func``, ``shif
 committed views, the levels below, the outline goals and the run record. ``make ci``
 runs the functional checks, and the early sign-off of the placed partition and of the
 top's synthesis. Only SIGNOFF PASS
-signs a level off. Run 09 gave SIGNOFF PASS at both levels, in normal and in release runs
-(Run 09: the top of the current flow, sign-off of both levels and release 1.0).
+signs a level off. Run 10 gave SIGNOFF PASS at both levels, in normal and in release runs, from one
+``make signoff`` in a clean checkout (Run 10: release 1.0 from one make signoff).
 
 Project checks
 --------------
@@ -194,7 +194,7 @@ The views faults run on built views with ``make views-fault``.
 Results
 ~~~~~~~
 
-The results are from run 09's final netlists, routed databases and sign-off's parasitics.
+The results are from run 10's final netlists, routed databases and sign-off's parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -208,7 +208,7 @@ The results are from run 09's final netlists, routed databases and sign-off's pa
      - pass
    * - BIST stuck cell
      - Five cases, a partition's engine done in 24,580 cycles and the top's in 18,436
-       (not part of run 09, measured with ``tests/bist_stuck/run.sh`` on the frozen RTL,
+       (not part of run 10, measured with ``tests/bist_stuck/run.sh`` on the frozen RTL,
        28 s)
      - pass
    * - Memory enables

@@ -184,6 +184,27 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 7.59 mm2 die
 
+   * - 10
+     - ac4de22
+     - ``rdet_part``
+     - one ``make signoff`` from a clean checkout, sign-off and release (PASS)
+     - +0.095
+     - 0.00
+     - +0.049 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+   * - 10
+     - ac4de22
+     - ``rdet_top``
+     - one ``make signoff`` from a clean checkout, sign-off and release (PASS)
+     - +0.330
+     - 0.00
+     - +0.033 (``shift``), +0.076 in ``func``
+     - 0
+     - 0
+     - 7.59 mm2 die
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
-:doc:`08_repeatable_build`, :doc:`09_release`.
+:doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`.
