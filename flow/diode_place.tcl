@@ -6,7 +6,7 @@
 # the gate by one Metal2 segment; a diode placed anywhere else is joined wherever the router goes, often
 # on Metal3. align_diodes moves each diode that it is given to such a site, in the free row nearest the
 # gate's pin within ten rows (a memory's pins face rows beyond its halo); a diode with no free aligned site
-# stays where it is and is counted.
+# stays where it is and is counted. A site under a hard placement blockage is not free.
 # flow/lef_antennas.py (diodes) lists the layer at which each diode joins after routing.
 
 # The Metal2 track of the diode's pin, from the diode's origin: its pin's upright bar spans 0.38 to
@@ -75,6 +75,15 @@ proc align_diodes {diodes} {
     set box [$row getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
   }
+  # Hard placement blockages (the top's memory halos before its routed stages) have rows under them that
+  # the detailed placer counts as no row
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
   set moved 0
   set kept 0
   foreach diode $diodes {
@@ -113,6 +122,18 @@ proc align_diodes {diodes} {
         continue
       }
       if {![diode_span_free $spans $y $x0 $x1 $diode]} {
+        continue
+      }
+      set y1 [expr {$y + [[$diode getMaster] getHeight]}]
+      set free 1
+      foreach box $blocked {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} {
         continue
       }
       # Leave the old site and take the new one
