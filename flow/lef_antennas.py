@@ -16,6 +16,11 @@
 #                                      routing layers at or below m
 #   ANTENNAGATEAREA g LAYER m          gate area of input pins joined to the pin through routing
 #                                      layers at or below m (after ANTENNAMODEL OXIDE1)
+#   ANTENNAMAXAREACAR r LAYER p        the largest cumulative ratio, in the stricter reading of the
+#                                      kit's deck, of a gate's pieces inside the block on the layers
+#                                      below the one at which the block joins the gate to the pin,
+#                                      stated on the pin's layer p; the level above adds its own ratios
+#                                      from the join on (MODE=ratios reads it back)
 # A diffusion or gate value is written for the pin's lowest layer and every routing layer above it
 # at which the joined area is not zero, so that each value holds for the layer named, as the kit's
 # memory abstracts write theirs. A cell pin's own figures are read from its LEF: a value with a
@@ -106,12 +111,18 @@ def value_at(pairs, level):
     return anywhere if anywhere is not None else 0.0
 
 
-# The partial areas of blocks' pins, from their LEFs (odb's Python interface does not return them)
+# The partial areas of blocks' pins, from their LEFs (odb's Python interface does not return them), and
+# the gates' cumulative ratio inside the block that this script writes into the project's own abstracts
+# (ANTENNAMAXAREACAR, below). The kit's memory abstracts state ANTENNAMAXAREACAR too, with the pin's own
+# partial metal in it, which the count adds already, so it is read only from abstracts outside the kit.
 partial = {}
+maxcar = {}
 read_macros = set()
+kit_root = os.path.realpath(os.environ.get("PDK_ROOT", "/nonexistent"))
 for path in block_lefs:
     if not os.path.isfile(path):
         fail(f"no file {path}")
+    own = not os.path.realpath(path).startswith(kit_root + os.sep)
     macro = pin = None
     with open(path) as f:
         for line in f:
@@ -130,6 +141,10 @@ for path in block_lefs:
                 kind = "metal" if words[0] == "ANTENNAPARTIALMETALAREA" else "cut"
                 partial.setdefault((macro, pin), {"metal": [], "cut": []})[kind].append(
                     (float(words[1]), words[3]))
+            elif pin is not None and own and words and words[0] == "ANTENNAMAXAREACAR":
+                if len(words) != 4 or words[2] != "LAYER":
+                    fail(f"{path}: unread line: {line.strip()}")
+                maxcar.setdefault((macro, pin), []).append((float(words[1]), words[3]))
 
 
 def pin_figures(mterm):
@@ -147,6 +162,7 @@ def pin_figures(mterm):
         "metal": areas["metal"] if is_block else [],
         "cut": areas["cut"] if is_block else [],
         "block": is_block,
+        "maxcar": maxcar.get((master.getName(), mterm.getName()), []) if is_block else [],
     }
 
 
@@ -328,8 +344,16 @@ def annotate(bterm):
                 metal_area[name] = metal_area.get(name, 0.0) + value
             for value, name in fig["cut"]:
                 cut_area[name] = cut_area.get(name, 0.0) + value
+    # Each gate's cumulative ratio inside the block below the layer at which the block joins it to the
+    # pin: the level above adds its own from that layer on
+    gates = [t for t, f in figures.items() if f["gate"]]
+    ratios, joined = net_gate_ratios(net, bterm, figures, gates)
+    inside = max((sum(r for level, r in ratios[g].items() if level < joined[g]) for g in gates
+                  if joined[g] is not None), default=0.0)
     lowest = min(pin_levels)
     return {
+        "maxcar": inside,
+        "pin_layer": next(l.getName() for l in routing if l.getRoutingLevel() == lowest),
         "net": net.getName(),
         "metal": metal_area,
         "cut": cut_area,
@@ -360,6 +384,8 @@ def statements(fig):
         lines.append("    ANTENNAMODEL OXIDE1 ;")
         for value, name in fig["gate"]:
             lines.append(f"      ANTENNAGATEAREA {value:.4f} LAYER {name} ;")
+        if fig["maxcar"] > 0:
+            lines.append(f"      ANTENNAMAXAREACAR {fig['maxcar']:.4f} LAYER {fig['pin_layer']} ;")
     return lines
 
 
@@ -417,12 +443,62 @@ def diode_joins():
           f"{high} above it, {loose} join no gate; listed in {report}")
 
 
+def net_gate_ratios(net, bterm, figures, gates):
+    """The ratio of each gate's piece of the net on each routing level, in the kit's deck's stricter
+    reading: the layer's metal in the gate's piece through that layer and the layers below, over the gate
+    area in that piece, or nothing where more than 0.16 um2 of diffusion is joined to the piece. Returns
+    the ratios by gate and level, and the level at which each gate's piece first holds the block pin
+    (bterm), if it is given. A gate of a block pin whose abstract states the ratio inside the block
+    (ANTENNAMAXAREACAR) stands inside the block below the layer at which the block joins it to the pin,
+    so the piece outside does not count for it there."""
+    levels = sorted(l.getRoutingLevel() for l in routing)
+    name_of = {l.getRoutingLevel(): l.getName() for l in routing}
+    nodes, edges = net_graph(net, bterm)
+    inside = {g: min(level_of[n] for _, n in figures[g]["gate"] if n in level_of)
+              for g in gates if figures[g]["maxcar"] and any(n in level_of for _, n in figures[g]["gate"])}
+    ratios = {g: {} for g in gates}
+    joined = {g: None for g in gates}
+    for level in levels:
+        layer = name_of[level]
+        root = components(nodes, edges, level)
+        pieces = {}
+        for i, node in enumerate(nodes):
+            if node[0] <= level:
+                pieces.setdefault(root[i], []).append(i)
+        for members in pieces.values():
+            owners = {nodes[i][3] for i in members if nodes[i][3] not in (None, "via", "pin")}
+            piece_gates = [g for g in gates if g in owners]
+            if not piece_gates:
+                continue
+            if any(nodes[i][3] == "pin" for i in members):
+                for g in piece_gates:
+                    if joined[g] is None:
+                        joined[g] = level
+            gate_area = sum(value_at(figures[t]["gate"], level) for t in owners)
+            if gate_area <= 0:
+                continue
+            diff = sum(value_at(figures[t]["diff"], level) for t in owners)
+            if diff > 0.16:
+                continue
+            rects = [nodes[i][2] for i in members if nodes[i][1] == layer
+                     and (nodes[i][3] in (None, "via", "pin") or not figures[nodes[i][3]]["block"])]
+            area = union_area(rects) / dbu / dbu if rects else 0.0
+            for t in owners:
+                if figures[t]["block"]:
+                    area += sum(v for v, n in figures[t]["metal"] if n == layer)
+            ratio = area / gate_area
+            for g in piece_gates:
+                if level >= inside.get(g, 0):
+                    ratios[g][level] = ratio
+    # The ratio inside the block counts once, at the layer where the block joins its gates to the pin
+    for g, join in inside.items():
+        ratios[g][join] = ratios[g].get(join, 0.0) + max(v for v, _ in figures[g]["maxcar"])
+    return ratios, joined
+
+
 def gate_ratios(threshold):
-    """Each gate's cumulative antenna ratio in the kit's deck's stricter reading, from the routed wires
-    and the pins' figures: on each routing layer, the layer's metal in the gate's piece of the net
-    through that layer and the layers below, over the gate area in that piece, or nothing where more
-    than 0.16 um2 of diffusion is joined to the piece; summed over the layers up to each. Lists the gates
-    whose ratio reaches the threshold."""
+    """Each gate's cumulative antenna ratio in the kit's deck's stricter reading (net_gate_ratios),
+    summed over the layers up to each. Lists the gates whose ratio reaches the threshold."""
     levels = sorted(l.getRoutingLevel() for l in routing)
     name_of = {l.getRoutingLevel(): l.getName() for l in routing}
     rows = []
@@ -437,41 +513,15 @@ def gate_ratios(threshold):
             continue
         gates_seen += len(gates)
         bterm = next(iter(net.getBTerms()), None)
-        nodes, edges = net_graph(net, bterm)
-        cumulative = {g: 0.0 for g in gates}
-        worst = {g: (0.0, None) for g in gates}
-        for level in levels:
-            layer = name_of[level]
-            root = components(nodes, edges, level)
-            pieces = {}
-            for i, node in enumerate(nodes):
-                if node[0] <= level:
-                    pieces.setdefault(root[i], []).append(i)
-            for members in pieces.values():
-                owners = {nodes[i][3] for i in members if nodes[i][3] not in (None, "via", "pin")}
-                piece_gates = [g for g in gates if g in owners]
-                if not piece_gates:
-                    continue
-                gate_area = sum(value_at(figures[t]["gate"], level) for t in owners)
-                if gate_area <= 0:
-                    continue
-                diff = sum(value_at(figures[t]["diff"], level) for t in owners)
-                if diff > 0.16:
-                    continue
-                rects = [nodes[i][2] for i in members if nodes[i][1] == layer
-                         and (nodes[i][3] in (None, "via", "pin") or not figures[nodes[i][3]]["block"])]
-                area = union_area(rects) / dbu / dbu if rects else 0.0
-                for t in owners:
-                    if figures[t]["block"]:
-                        area += sum(v for v, n in figures[t]["metal"] if n == layer)
-                ratio = area / gate_area
-                for g in piece_gates:
-                    cumulative[g] += ratio
-            for g in gates:
-                if cumulative[g] > worst[g][0]:
-                    worst[g] = (cumulative[g], layer)
+        ratios, _ = net_gate_ratios(net, bterm, figures, gates)
         for g in gates:
-            ratio, layer = worst[g]
+            cumulative = 0.0
+            worst = (0.0, None)
+            for level in levels:
+                cumulative += ratios[g].get(level, 0.0)
+                if cumulative > worst[0]:
+                    worst = (cumulative, name_of[level])
+            ratio, layer = worst
             if ratio >= threshold:
                 rows.append((g.getInst().getName(), g.getMTerm().getName(), net.getName(), layer,
                              f"{ratio:.2f}"))
