@@ -2,7 +2,9 @@
 # What OpenROAD's check_antennas (sign-off's antenna check) reads of a hardened block's pin
 # A probe, not a check: an inverter drives pin A of a 40 x 40 um block through 24 um2 of Metal2 at the
 # block and 120 um2 of Metal3 (tests/antenna/block_pin.def); the block's abstract states different antenna
-# figures in each case, and the check's verdict and Metal2 ratio are printed for each.
+# figures in each case, and the check's verdict and Metal2 ratio are printed for each. The last two cases
+# state 0.5 um2 of gate (a Metal2 ratio of 48), without and with an ANTENNAMAXAREACAR of 180 inside the
+# block, which would put the cumulative ratio at 228 if the check added it.
 # Usage: tests/antenna/block_pin.sh [OUTDIR]
 set -euo pipefail
 here=$(cd "$(dirname "$0")" && pwd)
@@ -17,8 +19,11 @@ declare -A cases=(
   [gate_diff_on_metal4]=$'    ANTENNADIFFAREA 1.0 LAYER Metal4 ;\n    ANTENNAGATEAREA 0.05 ;'
   [gate_on_metal4]="    ANTENNAGATEAREA 0.05 LAYER Metal4 ;"
   [gate_two_layers]=$'    ANTENNAGATEAREA 0.05 LAYER Metal2 ;\n    ANTENNAGATEAREA 0.1 LAYER Metal4 ;'
+  [gate_maxcar]=$'    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA 0.5 LAYER Metal2 ;\n      ANTENNAMAXAREACAR 180 LAYER Metal2 ;'
+  [gate_no_maxcar]=$'    ANTENNAMODEL OXIDE1 ;\n      ANTENNAGATEAREA 0.5 LAYER Metal2 ;'
 )
-for name in none gate gate_partial_metal gate_diff gate_diff_on_metal4 gate_on_metal4 gate_two_layers; do
+for name in none gate gate_partial_metal gate_diff gate_diff_on_metal4 gate_on_metal4 gate_two_layers \
+    gate_no_maxcar gate_maxcar; do
   {
     printf 'VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\nMACRO tblk\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n'
     printf '  SIZE 40 BY 40 ;\n  PIN A\n    DIRECTION INPUT ;\n    USE SIGNAL ;\n'
