@@ -92,6 +92,13 @@ compares them with the committed views. All areas are in um2.
    * - ``ANTENNAMODEL OXIDE1`` and ``ANTENNAGATEAREA g LAYER m``
      - The gate area of the input pins joined to the pin through ``m`` and the layers
        below it, written in the same way.
+   * - ``ANTENNAMAXAREACAR r LAYER p``
+     - For an input, the largest cumulative ratio, in the stricter reading of the kit's
+       deck, of a gate's own pieces inside the block on the layers below the one at which
+       the block joins that gate to the pin, stated on the pin's layer ``p``. It comes from
+       the same count of the block's routed database that the flow uses in its routed
+       stages. A gate that the block joins only from Metal4 or Metal5 carries this ratio
+       from its Metal1 to Metal3 pieces, which no other figure shows.
 
 A cell pin's own figure holds from the layer that its statement names upwards, and a
 pin inside is joined through a layer when the net's shapes on that layer and the layers
@@ -105,10 +112,11 @@ joins only above the pin's layer, the chip's wires on the pin's layer and below 
 gates that the output drives with no diffusion joined: give those gates their own
 protection, as the top does for the partitions' outputs of this kind (Specification,
 Floorplan). Add the partial metal and cut areas to the chip's own wiring on each layer
-in the cumulative ratios. OpenROAD's ``check_antennas``, as installed here, reads a block
-pin's gate and diffusion area but not their layers (it takes the largest gate area and
-counts the diffusion on every layer) and leaves the partial areas out, so it cannot judge
-these nets alone. The kit's antenna deck on the merged GDS sees through the block:
+in the cumulative ratios, and start each gate's cumulative ratio at the stated inside
+ratio at the layer of the join. OpenROAD's ``check_antennas``, as installed here, reads a
+block pin's gate and diffusion area but not their layers (it takes the largest gate area
+and counts the diffusion on every layer), and leaves the partial areas and the inside
+ratio out, so it cannot judge these nets alone. The kit's antenna deck on the merged GDS sees through the block:
 ``make antenna`` runs it in its stricter reading on both levels (Verification).
 
 Clocks

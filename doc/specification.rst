@@ -523,14 +523,20 @@ pins are on Metal1 and signals are routed from Metal2, whose tracks run north to
 a gate's net starts on Metal2 at the gate. The flow moves every diode, its own and the
 antenna repair's, to a free site in the row nearest the gate's pin (within ten rows) where
 the diode's pin lies on the gate pin's Metal2 track, so that one Metal2 segment joins them
-(``flow/diode_place.tcl``); a diode with no such free site stays where the repair put it.
+(``flow/diode_place.tcl``); a site under a hard placement blockage, such as the top's
+memory halos before its routed stages, is not free, and a diode with no free site stays
+where the repair put it.
 The router's own antenna check leaves out the metal of a memory's or a partition's pins
 and reads their diffusion on every layer, so after its repair each routed stage also
 reckons every gate's ratio as the stricter reading of the kit's deck does, from the wires
 and the pins' figures (``flow/lef_antennas.py``, ratios), and places a diode in the same
 way beside each gate at 180 or more, 90% of the kit's ratio. On release 1.0's partition
 that count gave 200.06 and 201.69 for the two gates that the deck put at 200.06 and
-202.83. After the last routed stage the flow lists each diode's join layer against the
+202.83. A partition gate that the partition joins to its input only from Metal4 or
+Metal5 also has pieces of its own inside the partition below that layer; the partition's
+abstract states their largest cumulative ratio for each input (``ANTENNAMAXAREACAR``), and
+the top's count adds it where the partition joins the gate to the pin. After the last
+routed stage the flow lists each diode's join layer against the
 lowest layer of the wire at its gate (``flow/lef_antennas.py``, diodes), and the kit's deck
 in its stricter reading checks every gate of both levels, the partitions merged into the
 top (``make antenna``).

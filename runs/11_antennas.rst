@@ -24,7 +24,15 @@ Three builds ran side by side at 8 threads a stage:
 - **10r**, release 1.0's top rebuilt at commit ac4de22 on 11a's partition stages, for the
   figures before the change. It ran at the lowest priority, after the other two.
 
-State at this record:
+Later builds:
+
+- **11c**, both levels with the flow of commit 941aaf2: 11b's partition carried on to its
+  GDS and views, and a top built on it from its floorplan (below).
+- **11d**, the top of commit 59b404d, whose partition abstract states each input's
+  antenna ratio inside the partition (below). It was started from its floorplan at the end
+  of this record.
+
+State before 11c:
 
 - 11a's partition: GDS, views and a normal sign-off run with the annotated abstract,
   SIGNOFF PASS (31 passed, lock included): the abstract is the only view that changed.
@@ -112,9 +120,10 @@ partitions, where release 1.0 placed 886 beside every partition input and every 
 a partition drives (10r's global route stage: ``antennas: 886 diodes beside the
 partitions' pins and the gates that they drive``). The antenna repair, which now sees
 the partitions' gate and diffusion areas, then found 220 violations after global routing
-and inserted 151 diodes in three rounds; release 1.0's found 7 and inserted 8. After
-detailed routing it found 62 nets and inserted 93, 9, 5, 1 and 1 diodes in five rounds,
-ending with no violation::
+and inserted 151 diodes in three rounds; release 1.0's found 187 and inserted 135 (98, 29
+and 8 in three rounds, 10r's log; an earlier text of this record gave only the last
+round, 7 found and 8 inserted). After detailed routing it found 62 nets and inserted 93,
+9, 5, 1 and 1 diodes in five rounds, ending with no violation::
 
    [INFO ANT-0002] Found 62 net violations.
    [INFO GRT-0015] Inserted 93 diodes.
@@ -259,23 +268,157 @@ queue stand at the north end of the spine, with the figures of 11a's routed top 
 Nothing in the layout changed for it.
 
 
+11c: both levels with the flow of commit 941aaf2
+-------------------------------------------------
+
+11c builds both levels with the flow of commit 941aaf2. Its partition is 11b's:
+11b ran from the clock tree stage with commit d6cf8ee, and commit 941aaf2 changed only how
+``flow/diode_place.tcl`` treats hard placement blockages, of which the partition has none
+(its global-route database holds no blockage). Its stage keys were therefore written
+again by hand for the new script and its databases kept; a release build, which starts
+from an empty folder, builds it again. Its top was built from its floorplan on the
+partition's new abstract.
+
+The top's first global-route stage with commit d6cf8ee stopped on the detailed placer's
+check (``DPL-0033``, ``ANTENNA_43`` not in a row): a repair diode had been moved into a
+memory's halo, whose hard blockage leaves rows under it that the placer counts as none.
+Commit 941aaf2 keeps the moves out of hard blockages, and the stage then passed.
+
+The partition
+~~~~~~~~~~~~~
+
+The partition's routed stages added diodes in three ways: the router's repair after each
+detailed route, and the stricter count's 14, 2 and 1 after them (the first 14 from 180.67
+to 201.69, the histogram memory's ``B_DIN[18]`` first, as in 11b). Its final database has
+56 diodes, against 36 in release 1.0's; 41 of them join their gate on the lowest metal of
+the gate's wire and 15 above it (``make antenna-part``'s list). The last routed repair
+took three rounds::
+
+   eco_final: round 1: 12 slew and load violations, setup -0.004 ns, hold 0.057 ns
+   eco_final: round 2: 3 slew and load violations, setup 0.104 ns, hold 0.057 ns
+   eco_final: round 3: 0 slew and load violations, setup 0.085 ns, hold 0.058 ns
+   eco_final: done, slew, load and timing are met
+
+The stricter deck on the flow's own GDS of it (``make antenna-part``, 4 threads)::
+
+   antenna: /var/cache/wt/flow/part/final.gds (rdet_part), stricter deck, 4 threads
+   antenna: deck ran in 948 s
+   antenna: 0 markers at 0 gates
+   antenna: no gate above the limit
+
+Its sign-off run, with its views copied to ``views/rdet_part`` (they are committed), the
+locked limits in place and no ``--record``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   PASS  antenna      1 of 1 items passed, 78 s
+   ...
+   figures: ... cell_area_um2=5.5551e+05 ... power_mw=17.041 period_ns=8.696
+     setup_slack_ns=0.084656 hold_slack_ns=0.058475 timed_endpoints=40506 ...
+   SIGNOFF PASS rdet_part: 31 passed; not applicable: frozen, levels, faults
+
+``scripts/physical_report.tcl`` gives a utilization of 54.3%, as in release 1.0.
+
+The top
+~~~~~~~
+
+11c's top read the partition's new abstract, in which 54 outputs join their driver above
+the pin's layer (51 in 11a's, whose partition routed differently). Before global routing
+``flow/block_antennas.tcl`` placed 218 diodes beside the gates of 216 nets, and moved 172
+of them beside their gates' Metal2 tracks (46 had no free aligned site). The antenna repair
+after global routing found 210 violations and inserted 184 diodes in three rounds (144, 31
+and 9), of which 136 were moved; global routing then had no overflow, setup +0.42 ns and
+hold +0.06 ns (release 1.0's rebuild 10r: +0.51 ns and +0.08 ns). After the repair
+diodes were moved, the router's check found 10 nets over the limit on the global routes;
+the rounds after detailed routing repair what it finds there.
+
+After the first detailed route the router's check found 67 nets and the repair inserted 92
+diodes, then 2 nets and 2 diodes, then none. The stricter count found 47 gates at 180 or
+more, 7 of them at 200 or more, the worst two partition inputs that the partition joins
+from Metal5 and Metal4::
+
+   strict_antenna_repair: diode strict_diode_496 on net11130 for u_part0/frm_data[29] at 244.13 on Metal5
+   strict_antenna_repair: diode strict_diode_497 on net11449 for u_part1/frm_data[50] at 244.12 on Metal4
+   ...
+   strict_antenna_repair: 47 diodes added
+
+Each new route changed some of the other gates on the same nets: the second count found
+5 (``part_frm_time[111]_reg/D`` at 246.38 on the net of ``part_frm_time[47]_reg/D``, which
+had a diode from the first count), the third 2, and the stage ends after three counts, so
+the wires of its last route were not counted in it. The routed stage has 550 diodes: 218
+of ``flow/block_antennas.tcl``, 278 of the router's repair and 54 of the count.
+
+.. image:: images/run11c_top_route.png
+   :width: 480
+
+11c's routed top (``route.odb``), before its routed repair.
+
+The stricter deck on the routed top, before its routed repair, marked three gates::
+
+   antenna: /var/cache/wt/an11c/route.gds (rdet_top), stricter deck, 4 threads
+   antenna: deck ran in 2214 s
+   antenna: 20 markers at 6 gates
+     Ant.b_Metal4       211.11  cell rdet_top at (1948.67, 955.31) um
+     Ant.b_Metal5       203.78  cell rdet_top at (1951.56, 968.70) um
+     Ant.b_Metal5       203.08  cell rdet_top at (1425.73, 1286.24) um
+   antenna: FAIL
+
+(each gate is marked as two halves; the GDS is a scratch stream of the route stage's DEF
+with the flow's streaming settings and the partition's GDS merged, not ``make top-gds``).
+All three lie inside partitions, each the input of a hold buffer that the partition joins
+to one of its inputs only from Metal4 or Metal5: ``hold11743`` on ``frm_data[29]`` and
+``hold11595`` on ``frm_data[24]`` in ``u_part3``, ``hold11876`` on ``cfg_addr[3]`` in
+``u_part1``. The deck's figures of the first show the cause::
+
+   m1_ratio 0.72  m2_ratio 45.23  m3_ratio 4.59  m4_ratio 160.57  sum_m1_m4 211.11
+
+The top's count had put that gate at 160.57, the Metal4 term alone: the abstract stated
+the gate area from Metal4 up, so below Metal4 the count saw no gate, and the gate's own
+pieces inside the partition on Metal1 to Metal3 (50.54 together) were in no figure of the
+abstract. Sign-off's antenna check reads no such figure either.
+
+Since commit 59b404d the abstract states, for each input, the largest cumulative ratio of
+a gate's pieces inside the partition below the layer at which the partition joins it to
+the pin, as ``ANTENNAMAXAREACAR`` on the pin's layer, the statement that LEF gives a
+hierarchical block for this (``flow/lef_antennas.py``, from the same count on the
+partition's database); the top's count adds it at the join. The kit's memory abstracts
+state ``ANTENNAMAXAREACAR`` with the pin's own metal in it, which the count adds already,
+so it reads the statement only from abstracts outside the kit. On the same databases::
+
+   frm_data[29]   ANTENNAMAXAREACAR 50.5376 LAYER Metal3     (deck sum_m1_m3 50.5376)
+   cfg_addr[3]    ANTENNAMAXAREACAR 48.9388 LAYER Metal3     (deck sum_m1_m2 48.9388)
+   frm_data[24]   ANTENNAMAXAREACAR 28.7446 LAYER Metal3     (deck sum_m1_m3 29.2150)
+
+and the count on 11c's routed top gives 211.11, 203.31 and 203.08 for the three gates that
+the deck put at 211.11, 203.78 and 203.08, and two more partition inputs at 184.85 and
+184.49, which the flow would give diodes. For the partition's own gates, and for the top
+with an abstract without the statement, its figures are unchanged (every gate at 100 or
+more on the partition's last database, and every one at 150 or more on the top's routed
+database, compared line by line). The block-pin probe (``tests/antenna/block_pin.sh``)
+shows that sign-off's antenna check does not read the statement: with 0.5 um2 of gate
+(a Metal2 ratio of 48) and 180 stated inside, it finds no violation.
+
+11c's top was left to finish its routed repair in its own folder; its later figures are
+not in this record, since 11d replaces it.
+
 Not run
 -------
 
-- No build of the flow that this record leads to (commit d6cf8ee) has reached the
-  flow's GDS stage at either level. The stricter deck ran on a scratch stream of 11b's
-  partition after the last repair's first round, and on no top with the count's diodes;
-  no sign-off run of such a build exists. The release build, one
-  ``make -k -j2 signoff`` from a clean checkout with the locked limits beside it, its
-  ``make own-faults`` and the release runs are still to come.
-- The top's committed views are still release 1.0's; the partition's committed abstract
-  is 11a's (release 1.0's layout with the antenna figures), which a build of d6cf8ee will
-  change, since that partition has more diodes.
-- The stricter deck ran on 11a's partition GDS (release 1.0's layout) only.
+- No release build of this work exists: one ``make -k -j2 signoff`` from a clean
+  checkout with the locked limits beside it, its ``make own-faults`` and the release runs
+  are still to come, and need a top built with the flow of commit 59b404d first, whose
+  views are then committed.
+- 11c's top has no GDS of the flow's own, stricter deck on its final layout or sign-off
+  run in this record; the deck ran on a scratch stream of its route stage only.
+- 11d had reached only its first stages at this record.
+- The top's committed views are still release 1.0's. The committed partition views are
+  11c's, without the ``ANTENNAMAXAREACAR`` statements that commit 59b404d writes, so
+  sign-off's ``rebuilt`` check fails at both levels on a build of this commit until they
+  are written again.
 - The count of the gates' ratios leaves out the vias' cumulative ratios (the deck's Ant.d
-  rules), which marked nothing in any run so far, and takes a block's partial metal on a
-  layer as joined wherever its pin is.
-- 10r, release 1.0's rebuild, had not reached its routed stage, so the diode count of
-  release 1.0's final top and the floorplan's path figures come from the builds named
-  where they are given.
-
+  rules), which marked nothing in any run so far. For a partition input it adds the
+  largest inside ratio of the input's gates at the lowest layer at which the partition
+  joins any of them, which overstates it for a gate that joins at a higher layer.
+- 10r, release 1.0's rebuild, had not reached its routed stage, so release 1.0's final
+  diode count is not in this record; its count before detailed routing is (1,021: 886 of
+  its own and 135 of the repair after global routing).

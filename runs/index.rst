@@ -225,6 +225,27 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 0 (router)
      - 2,397,698 um of wire
+   * - 11c
+     - 941aaf2
+     - ``rdet_part``
+     - the flow's GDS and views, sign-off (PASS); stricter deck: 0 markers; 56 diodes
+     - +0.085
+     - 0.00
+     - +0.058 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+   * - 11c
+     - 941aaf2
+     - ``rdet_top``
+     - detailed route, before the routed repair; 550 diodes; stricter deck on it: 3 gates,
+       203.08 to 211.11
+     - +0.42 (global route)
+     - 0.00
+     - +0.06 (global route)
+     - 0
+     - 0 (router)
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
