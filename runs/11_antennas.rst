@@ -398,8 +398,20 @@ database, compared line by line). The block-pin probe (``tests/antenna/block_pin
 shows that sign-off's antenna check does not read the statement: with 0.5 um2 of gate
 (a Metal2 ratio of 48) and 180 stated inside, it finds no violation.
 
-11c's top was left to finish its routed repair in its own folder; its later figures are
-not in this record, since 11d replaces it.
+11c's top was stopped in its routed repair to give 11d the machine; its later figures are
+not in this record.
+
+11d: the top of commit 59b404d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+11d takes 11c's partition with the abstract that ``make views`` writes with commit
+59b404d: the same layout, timing views and standalone SDC, and ``ANTENNAMAXAREACAR`` on
+147 inputs (the three inputs above at 50.54, 48.94 and 28.74). The partition's stage keys
+were written again by hand for the new script, whose count of the partition's own gates is
+unchanged (above). Its top was built from its floorplan; its global-route stage gave the
+same figures as 11c's (218 diodes of its own, 184 of the repair, setup +0.42 ns), since
+only the count in the routed stages reads the new statement. Its detailed route was
+running at the end of this record.
 
 Not run
 -------
@@ -411,10 +423,11 @@ Not run
 - 11c's top has no GDS of the flow's own, stricter deck on its final layout or sign-off
   run in this record; the deck ran on a scratch stream of its route stage only.
 - 11d had reached only its first stages at this record.
-- The top's committed views are still release 1.0's. The committed partition views are
-  11c's, without the ``ANTENNAMAXAREACAR`` statements that commit 59b404d writes, so
-  sign-off's ``rebuilt`` check fails at both levels on a build of this commit until they
-  are written again.
+- The top's committed views are still release 1.0's, so sign-off's ``rebuilt`` check of
+  the top fails on a build of this commit until they are written from 11d or a later top.
+  The committed partition views are 11c's, written by ``make views`` with commit 59b404d
+  (the abstract with the ``ANTENNAMAXAREACAR`` statements; its timing views and standalone
+  SDC equal those of the sign-off run above).
 - The count of the gates' ratios leaves out the vias' cumulative ratios (the deck's Ant.d
   rules), which marked nothing in any run so far. For a partition input it adds the
   largest inside ratio of the input's gates at the lowest layer at which the partition
