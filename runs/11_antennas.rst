@@ -29,8 +29,7 @@ Later builds:
 - **11c**, both levels with the flow of commit 941aaf2: 11b's partition carried on to its
   GDS and views, and a top built on it from its floorplan (below).
 - **11d**, the top of commit 59b404d, whose partition abstract states each input's
-  antenna ratio inside the partition (below). It was started from its floorplan at the end
-  of this record.
+  antenna ratio inside the partition (below), from its floorplan to its routed repair.
 
 State before 11c:
 
@@ -410,19 +409,58 @@ not in this record.
 were written again by hand for the new script, whose count of the partition's own gates is
 unchanged (above). Its top was built from its floorplan; its global-route stage gave the
 same figures as 11c's (218 diodes of its own, 184 of the repair, setup +0.42 ns), since
-only the count in the routed stages reads the new statement. Its detailed route was
-running at the end of this record.
+only the count in the routed stages reads the new statement.
+
+Its route stage ran at 8 threads beside the release build (Run 12) in 2 hours 37 minutes.
+The router's repair after the first detailed route found 67 nets and inserted 92 diodes,
+then 2 and 2, then none, as in 11c. The stricter count, which now adds each input's inside
+ratio at the partition's join, found 52 gates at 180 or more, 10 of them at 200 or more,
+all partition inputs but one hold buffer on a stream input::
+
+   strict_antenna_repair: diode strict_diode_496 on net11130 for u_part0/frm_data[29] at 294.67 on Metal5
+   strict_antenna_repair: diode strict_diode_497 on net11449 for u_part1/frm_data[50] at 254.94 on Metal4
+   strict_antenna_repair: diode strict_diode_498 on net11322 for u_part2/frm_data[27] at 235.21 on Metal4
+   strict_antenna_repair: diode strict_diode_499 on cfg_wdata\[65\] for u_part2/cfg_wdata[1] at 232.64 on Metal5
+   strict_antenna_repair: diode strict_diode_500 on net11299 for u_part2/frm_data[34] at 230.95 on Metal4
+   strict_antenna_repair: diode strict_diode_501 on net11933 for u_part0/test_mode at 215.10 on Metal4
+   strict_antenna_repair: diode strict_diode_502 on net11173 for u_part3/frm_data[29] at 211.11 on Metal4
+   strict_antenna_repair: diode strict_diode_503 on net11179 for u_part3/frm_data[24] at 203.31 on Metal5
+   strict_antenna_repair: diode strict_diode_504 on cfg_addr\[11\] for u_part1/cfg_addr[3] at 203.08 on Metal5
+   strict_antenna_repair: diode strict_diode_505 on frm_tdata[5] for hold12217/A at 202.11 on Metal5
+
+The first is 11c's worst gate (244.13) with its input's inside ratio of 50.54 added; the
+three gates that the deck marked on 11c's route stage now get a diode. The second and third
+counts found 5 gates and 1. The route stage has 554 diodes: 218 of
+``flow/block_antennas.tcl``, 278 of the router's repair and 58 of the count (11c: 550,
+with 54 of the count).
+
+The routed repair's first session (``flow/eco.tcl``) inserted 126 repair buffers and 48
+hold buffers and routed 1,650 touched nets again. The router's check then found 36 nets
+and the repair inserted 42 diodes; the stricter count found 10 gates at 180 or more (the
+worst ``u_part2/frm_data[58]`` at 208.65 on Metal4), then 1, then 1: the same gate each
+time, ``hold12243/A`` on the top's input ``frm_tdata[20]``, at 201.91, 233.07 and 232.27
+on Metal3. Each diode stood on the gate's Metal2 track, but 19 to 34 um north of it, the
+nearer sites being taken beside the south edge, and each new route joined the gate to its
+diodes only through Metal3, over a different Metal2 piece. On the database that the
+session wrote, the count on a copy puts that gate at 69.45 (Metal1 3.87, Metal2 65.58;
+its Metal3 piece holds four diodes) and no gate at 180 or more (the highest 179.91, 101 at
+150 or more). The session's three counts are its limit, so the wires of its last route
+are counted only in the next session.
+
+11d was stopped in its routed repair's ``shift`` session, since the release build's top
+(Run 12) repeats it with the same inputs and its stage would have been lost at the end of
+the session. Its later figures are not in this record.
 
 Not run
 -------
 
-- No release build of this work exists: one ``make -k -j2 signoff`` from a clean
-  checkout with the locked limits beside it, its ``make own-faults`` and the release runs
-  are still to come, and need a top built with the flow of commit 59b404d first, whose
-  views are then committed.
+- The release build of this work (Run 12) is not finished: its top, its sign-off runs,
+  ``make own-faults`` and the release runs are still to come, and the top's views from it
+  are to be committed before the top's sign-off run.
 - 11c's top has no GDS of the flow's own, stricter deck on its final layout or sign-off
   run in this record; the deck ran on a scratch stream of its route stage only.
-- 11d had reached only its first stages at this record.
+- 11d was stopped in its routed repair; it has no GDS, views, stricter deck on its final
+  layout or sign-off run. The release build's top (Run 12) repeats it.
 - The top's committed views are still release 1.0's, so sign-off's ``rebuilt`` check of
   the top fails on a build of this commit until they are written from 11d or a later top.
   The committed partition views are 11c's, written by ``make views`` with commit 59b404d
@@ -432,6 +470,10 @@ Not run
   rules), which marked nothing in any run so far. For a partition input it adds the
   largest inside ratio of the input's gates at the lowest layer at which the partition
   joins any of them, which overstates it for a gate that joins at a higher layer.
+- The stricter count runs at most three times a routed session, so the wires of each
+  session's last route are counted only in the next session, and those of the last
+  routed repair only by the deck (``make antenna``). A diode that finds no free site near
+  its gate may join it only above the gate's lowest metal, as at ``hold12243`` above.
 - 10r, release 1.0's rebuild, had not reached its routed stage, so release 1.0's final
   diode count is not in this record; its count before detailed routing is (1,021: 886 of
   its own and 135 of the repair after global routing).

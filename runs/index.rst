@@ -246,8 +246,29 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 0 (router)
      - 7.59 mm2 die
+   * - 11d
+     - 59b404d
+     - ``rdet_top``
+     - detailed route; 554 diodes; stricter count: no gate at 180 or more after the routed
+       repair's first session; stopped in the routed repair
+     - +0.35 (routed, before its repair)
+     - not read
+     - -0.02 (routed, before its repair)
+     - 0
+     - 0 (router)
+     - 7.59 mm2 die
+   * - 12
+     - 2780049
+     - ``rdet_part``
+     - release 1.1 build: GDS, views, sign-off (PASS, locked limits beside it); equal to 11c
+     - +0.085
+     - 0.00
+     - +0.058 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
-:doc:`11_antennas`.
+:doc:`11_antennas`, :doc:`12_release_1_1`.
