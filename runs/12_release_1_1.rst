@@ -48,13 +48,15 @@ figures of 11c's sign-off run. ``--record`` wrote them into the checkout's
 
 The top's stages from synthesis to global routing took 45 minutes, and their databases
 are byte-identical to 11d's (floorplan, placement, clock tree, global route: 218 diodes
-of its own, 184 of the repair, setup +0.42 ns, hold +0.06 ns). Its detailed route was
+of its own, 184 of the repair, setup +0.42 ns, hold +0.06 ns). Its route stage took 2
+hours 35 minutes, and its database is byte-identical to 11d's (554 diodes: 218 of its
+own, 278 of the router's repair, 58 of the stricter count). Its routed repair was
 running at the end of the session.
 
 Still to come
 -------------
 
-- The top's detailed route, routed repair, GDS and views; the views committed, the
+- The top's routed repair, GDS and views; the views committed, the
   checkout moved on to that commit, and the command run again to its end: both levels'
   sign-off runs, the views check and the own checks, among them the stricter antenna deck
   on each level's GDS (``make antenna``).
