@@ -30,6 +30,7 @@ define key
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^) | sed 's|  .*/|  |'; echo '$(1)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "key $@ changed"; fi
+	@if [ -f $(basename $@).progress ]; then touch $@; echo "stage $(basename $@) did not finish: it goes on"; fi
 endef
 
 .PHONY: FORCE
@@ -64,16 +65,12 @@ top-synth: $(BUILD)/top/synth.v
 define stage
 $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constraints/rdet_$(1)_func.sdc FORCE
 	$$(call key,$(strip $(1) $(2) $(5)))
+# The stage's sessions run in flow/stage.sh, which goes on from the first unfinished one after a stop; the
+# database is kept when make stops, since the progress file then makes make run the stage again
+.PRECIOUS: $(BUILD)/$(1)/$(2).odb
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
-	LEVEL=$(1) CORNERS="$(if $(5),$(5),slow)" $(OPENROAD) $(firstword $(3)) 2>&1 | tee $(BUILD)/$(1)/$(2).log
-	$(if $(filter $(2),$(MODE_HOLD_STAGES)),$(foreach mode,$(HOLD_MODES_$(1)),\
-	  LEVEL=$(1) CORNERS="$(5)" MODE=$(mode) STAGE=$(2) $(OPENROAD) $(MODE_HOLD_SCRIPT_$(2)) 2>&1 \
-	    | tee $(BUILD)/$(1)/$(2)_$(mode).log &&) true)
-	$(if $(filter $(2),eco),for round in 1 2 3 4; do \
-	  LEVEL=$(1) CORNERS="$(5)" ROUND=$$$$round $(OPENROAD) flow/eco_final.tcl 2>&1 \
-	    | tee $(BUILD)/$(1)/eco_final_$$$$round.log || exit 1; \
-	  grep -q '^eco_final: done' $(BUILD)/$(1)/eco_final_$$$$round.log && break; \
-	done)
+	BUILD=$(BUILD) OPENROAD="$(OPENROAD)" flow/stage.sh $(1) $(2) "$(if $(5),$(5),slow)" $(firstword $(3)) \
+	  $(if $(filter $(2),$(MODE_HOLD_STAGES)),$(MODE_HOLD_SCRIPT_$(2)) "$(HOLD_MODES_$(1))" $(if $(filter $(2),eco),flow/eco_final.tcl))
 endef
 REPAIR_CORNERS := slow fast
 
