@@ -53,13 +53,74 @@ hours 35 minutes, and its database is byte-identical to 11d's (554 diodes: 218 o
 own, 278 of the router's repair, 58 of the stricter count). Its routed repair was
 running at the end of the session.
 
+Second session
+--------------
+
+The same command in the same checkout and build folder went on at the top's routed
+repair; every stage key before it was unchanged. The repair's first session, which 11d's
+record describes, ran again from the route and gave 11d's figures: 126 repair buffers and
+48 hold buffers, 1,650 nets routed again, 36 nets and 42 diodes in the router's antenna
+repair, then the stricter count's 10 gates, 1 and 1 (``hold12243/A`` on ``frm_tdata[20]``
+at 201.91, 233.07 and 232.27 on Metal3). The ``shift`` session (``flow/eco_modes.tcl``)
+then inserted 67 hold buffers and routed 458 nets again; the router's check found 40 nets
+(45 diodes), then 1 (1 diode); the stricter count found 13 gates at 180 or more, then 3,
+then none::
+
+   strict_antenna_repair: diode strict_diode_654 on net11259 for u_part2/frm_data[47] at 246.12 on Metal4
+   strict_antenna_repair: diode strict_diode_655 on frm_tdata[109] for hold12347/A at 199.01 on Metal4
+   ...
+   strict_antenna_repair: diode strict_diode_667 on frm_tdata[105] for hold12236/A at 222.29 on Metal3
+   strict_antenna_repair: diode strict_diode_668 on frm_tdata[118] for hold12219/A at 187.68 on Metal3
+   strict_antenna_repair: diode strict_diode_669 on net10826 for u_track.close_time\[2\]_reg/D at 185.38 on Metal4
+   lef_antennas: 57115 gates, 0 at a ratio of 180 or more
+
+Each mode session took about two hours at 8 threads, most of it in the detailed router's
+passes after each antenna repair, so the routed repair as a whole (the first session, two
+mode sessions and up to four last rounds) runs longer than what a working session leaves
+after the top's route. Make ran the stage as one recipe and deleted its database when
+stopped, so a stop inside it would have started the stage again from the route. The flow
+now runs a stage's sessions in ``flow/stage.sh``, which writes each finished session to
+the stage's progress file, headed by the stage key, and goes on from the first unfinished
+one when make runs again with the same key (commit ddefb14; the stage keys are
+unchanged, since the Makefile is not among a stage's inputs). The checkout was moved on to
+that commit between the ``shift`` and ``mbist`` sessions: the make running the old recipe
+was stopped a few seconds into the ``mbist`` session, before that session had written
+anything, and the stage's progress file was written once by hand with the two sessions
+that the logs show finished (``eco``, ``mode_shift``), its database being the one that the
+``shift`` session wrote. The same make command then went on with the ``mbist`` session.
+
+The global router's incremental runs in the routed repair wrote three congestion reports
+into the checkout's root, named after object handles (``_60899563af550000_p_odb__dbNet``
+and two more); they were moved into the build folder and are not part of the release.
+
 Still to come
 -------------
 
-- The top's routed repair, GDS and views; the views committed, the
-  checkout moved on to that commit, and the command run again to its end: both levels'
-  sign-off runs, the views check and the own checks, among them the stricter antenna deck
-  on each level's GDS (``make antenna``).
-- ``make own-faults`` on that build, and the release runs at both levels.
+- The top's routed repair from its ``mbist`` session on, its GDS and views; the views
+  committed, the checkout moved on to that commit, and sign-off run on both levels at
+  that commit, then the views check and the own checks, among them the stricter antenna
+  deck on each level's GDS (``make antenna``).
+- The release runs at both levels.
 - The before-and-after table of the top's diodes, the deck's worst gates, setup, hold,
   slew and load, die and utilization.
+
+``make own-faults`` ran on this build in the second session, at commit 2780049, beside the
+routed repair: each of its commands failed on its planted fault, as it must, and the
+target passed::
+
+   antenna: 14 markers at 2 gates
+   antenna-fault: the stricter deck marks the planted gate
+   xprop: FAIL, 16 errors
+   == check failed as expected
+   sram_enable: 6 failures
+   == check failed on the fault, as it must
+   sram_enable: 4 failures
+   == check failed on the fault, as it must
+   flat: every session failed setup on the bad input, as it must
+   physical: channel u_part0 to u_part1 failed on the bad input, as it must
+   == the run failed on the fault as expected (window: ...)
+   == the run failed on the fault as expected (flush: ...)
+   == the run failed on the fault as expected (trace: ...)
+   check-floorplan-fault: the check failed on the bad input, as it must
+
+Its inputs are the two levels' placed databases, which no later stage changes.

@@ -268,6 +268,18 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0
      - 54.3% of 1.476 mm2
 
+   * - 12
+     - ddefb14
+     - ``rdet_top``
+     - release 1.1 build: routed repair's first and ``shift`` sessions (stricter count: none
+       at 180 or more after ``shift``); ``mbist`` session and last rounds to come
+     - +0.35 (routed, before its repair)
+     - not read
+     - +0.06 in ``shift`` after its session (routed)
+     - 0
+     - 0 (router)
+     - 7.59 mm2 die
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
