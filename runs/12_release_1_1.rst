@@ -89,20 +89,123 @@ anything, and the stage's progress file was written once by hand with the two se
 that the logs show finished (``eco``, ``mode_shift``), its database being the one that the
 ``shift`` session wrote. The same make command then went on with the ``mbist`` session.
 
+The ``mbist`` session found hold met and repaired nothing, and the last repair's first
+round found nothing to repair and ended the stage::
+
+   eco_modes: mbist hold is met, nothing to repair
+   eco_final: round 1: 0 slew and load violations, setup 0.321 ns, hold 0.077 ns
+   eco_final: done, slew, load and timing are met
+   final: 692 fillers removed beside 2 memories
+
+The routed repair took 4 hours 23 minutes at 8 threads from the route to the end of its
+last round, four minutes of it between the two makes, almost all of the rest in the first
+session (2 hours 12 minutes to its database) and the ``shift`` session (1 hour 55 minutes). The top's
+GDS and views followed in 20 minutes. The final top holds 670 diodes: 218 of
+``flow/block_antennas.tcl`` beside the partitions' inputs and outputs, 366 of the
+router's repair and 86 of the stricter count (``openroad`` on ``final.odb``, cells of the
+kit's antenna master by name prefix). Its LEF states ``ANTENNAGATEAREA`` on 1,354 pin
+layers, where release 1.0's had none.
+
+.. image:: images/run12_top_final.png
+   :width: 480
+
+The final top (``final.odb``, ``flow/image.tcl``).
+
 The global router's incremental runs in the routed repair wrote three congestion reports
 into the checkout's root, named after object handles (``_60899563af550000_p_odb__dbNet``
 and two more); they were moved into the build folder and are not part of the release.
 
-Still to come
--------------
+``make views-commit`` in the release checkout changed the top's views only (the
+partition's equal the committed ones), and they were committed as ad1872b; the checkout
+was moved on to it. The top's sign-off run then began from the same make command's target
+for it, with the partition's run of the first session standing, since the partition's
+GDS, RTL and views are the same at ad1872b and the top's ``levels`` check reads that run::
 
-- The top's routed repair from its ``mbist`` session on, its GDS and views; the views
-  committed, the checkout moved on to that commit, and sign-off run on both levels at
-  that commit, then the views check and the own checks, among them the stricter antenna
-  deck on each level's GDS (``make antenna``).
-- The release runs at both levels.
-- The before-and-after table of the top's diodes, the deck's worst gates, setup, hold,
-  slew and load, die and utilization.
+   make -k signoff-top -o signoff-part SIGNOFF_FLAGS=--record CI_JOBS=11
+
+at 11 jobs, beside a 4-thread run of the stricter deck (below). Its checks up to the
+layout decks passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   PASS  antenna      1 of 1 items passed, 183 s
+   PASS  electrical   28 of 28 items passed, 230 s
+   PASS  slack        60 of 60 items passed, 234 s
+   PASS  clocks       27 of 27 items passed, 605 s
+   PASS  routing      6 of 6 items passed, 641 s
+   PASS  gatesim      20 of 20 items passed, 802 s
+   PASS  power        5 of 5 items passed, 1158 s
+   PASS  ir           2 of 2 items passed, 1687 s
+   PASS  rtl          6 of 6 items passed, 1807 s
+
+and then ``lvs`` (12 of 12, 1946 s) and ``mutants`` (2 of 2, 1984 s). The layout decks
+(``drc``: six decks and the tiled run, on the top's GDS with the partitions merged) were
+still running at the end of the session, which stopped the run, so the top has no verdict
+and no figures from it yet, and ``--record`` wrote nothing for the top. Its run is to be
+made again.
+
+The stricter deck ran on a scratch stream of the top's DEF written by the ``shift``
+session (the flow's own streaming commands, ``flow/gds.sh``, into a scratch folder, with
+the partitions' GDS merged in). The later sessions changed no wire: the ``mbist`` session
+and the last round repaired nothing, and the final stage removes fillers only. The deck
+marked nothing::
+
+   antenna: /var/cache/dbg/s20/shift.gds (rdet_top), stricter deck, 4 threads
+   antenna: deck ran in 2185 s
+   antenna: 0 markers at 0 gates
+   antenna: no gate above the limit
+
+against run 09's five gates at 200.1 to 202.8 and 11c's route stage's three at 203.08 to
+211.11. The deck on the final GDS itself is one of the own checks (``make antenna``),
+still to come.
+
+Before and after
+----------------
+
+Release 1.0's figures are those of run 10 (its sign-off runs) and run 09 (its stricter
+deck); release 1.1's are this build's so far. Release 1.0's final top database was not
+kept, so its diodes are given at global route, before detailed routing, as its record has
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1 build (run 12)
+   * - Top diodes at global route
+     - 886 beside the partitions' pins (``flow/block_antennas.tcl``), 135 of the repair:
+       1,021
+     - 218 beside the partitions' pins, where the abstracts' figures need them, 184 of the
+       repair: 402
+   * - Top diodes, final
+     - not kept
+     - 670: 218 beside the partitions' pins, 366 of the router's repair, 86 of the
+       stricter count
+   * - Stricter deck, top with the partitions merged
+     - 5 gates at 200.1 to 202.8 (run 09)
+     - no gate (a scratch stream of the final wiring); the deck on the final GDS is to come
+   * - Stricter deck, partition
+     - 2 gates at 202.83 and 200.06
+     - no gate (``tests/antenna/run.sh`` on this build's GDS, 4 threads, 971 s; the own
+       check ``make antenna`` is to run it again)
+   * - Partition setup, hold (sign-off)
+     - +0.0947 ns, +0.0490 ns
+     - +0.0847 ns, +0.0585 ns
+   * - Top setup, hold
+     - +0.3305 ns, +0.0329 ns in ``shift`` (sign-off)
+     - +0.321 ns, +0.077 ns (the flow's last round); +0.06 ns in ``shift`` after its
+       session; sign-off's figures below
+   * - Slew and load
+     - met at both levels (sign-off ``electrical``)
+     - met at both levels (sign-off ``electrical``: partition, and top 28 of 28)
+   * - Clock slew
+     - partition 96.0 ps, top 71.3 ps
+     - partition 96.7 ps; top below
+   * - Die, utilization
+     - 3,375.36 x 2,249.10 um (7.59 mm2); partition 54.3%
+     - the same outline; partition 54.3%
 
 ``make own-faults`` ran on this build in the second session, at commit 2780049, beside the
 routed repair: each of its commands failed on its planted fault, as it must, and the
@@ -124,3 +227,15 @@ target passed::
    check-floorplan-fault: the check failed on the bad input, as it must
 
 Its inputs are the two levels' placed databases, which no later stage changes.
+
+Still to come
+-------------
+
+- The own checks on the final databases (``make signoff-own``: flat timing, physical
+  figures, the four-state reset check, the scan shift simulation, memory enables, the
+  views check, the stricter deck on each level's GDS, power), in the same checkout.
+- The release runs: the partition's first (``signoff run signoff/rdet_part.toml
+  --release``), since the top's ``levels`` check reads the partition's last run, then the
+  top's into a folder of its own. The partition's normal run was made at commit 2780049;
+  its release run is to be made at the release commit.
+- The README's statement of release 1.1 and its targets table from this build.

@@ -269,13 +269,13 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 54.3% of 1.476 mm2
 
    * - 12
-     - ddefb14
+     - ad1872b
      - ``rdet_top``
-     - release 1.1 build: routed repair's first and ``shift`` sessions (stricter count: none
-       at 180 or more after ``shift``); ``mbist`` session and last rounds to come
-     - +0.35 (routed, before its repair)
-     - not read
-     - +0.06 in ``shift`` after its session (routed)
+     - release 1.1 build: routed repair, GDS, views (committed); 670 diodes; stricter deck
+       on a stream of its wiring: no gate; sign-off not finished
+     - +0.321 (flow, last round)
+     - 0.00
+     - +0.077 (flow, last round)
      - 0
      - 0 (router)
      - 7.59 mm2 die
