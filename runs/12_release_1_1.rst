@@ -157,7 +157,8 @@ marked nothing::
 
 against run 09's five gates at 200.1 to 202.8 and 11c's route stage's three at 203.08 to
 211.11. The deck on the final GDS itself is one of the own checks (``make antenna``),
-still to come.
+still to come. The deck on this build's partition GDS, run the same way (``tests/antenna/run.sh``,
+4 threads) beside the top's sign-off run, marked nothing either (971 s).
 
 Before and after
 ----------------
