@@ -1,7 +1,7 @@
 Run 12: release 1.1 from one make signoff
 =========================================
 
-Run 12 is the build of release 1.1, not yet finished. A clean checkout at commit 2780049,
+Run 12 is the first build of release 1.1. A clean checkout at commit 2780049,
 with an empty build folder and the locked limits beside it, ran::
 
    make -k -j2 signoff SIGNOFF_FLAGS=--record CI_JOBS=7
@@ -10,6 +10,10 @@ at 8 threads a stage, beside run 11's 11d for its first four and a half hours. A
 ends every stop, so the command cannot finish in one: its stages are keyed on the hash of
 their inputs and saved in the build folder, and the same command in the same checkout
 goes on from the first stage that was not finished. Each resumption is written down here.
+The build reached the partition's release run and every sign-off figure at both levels;
+the top's release run and the power-ratio check were stopped by the end of its third
+session, and the machine was replaced before the next, with the build folder, so the
+release is built again from a clean checkout in :doc:`13_release_1_1_rebuild`.
 
 Release 1.1 differs from release 1.0 only in the flow's antenna work and the views that
 follow from it (Run 11); the RTL, the bench, the constraints and the outline are
@@ -157,7 +161,7 @@ marked nothing::
 
 against run 09's five gates at 200.1 to 202.8 and 11c's route stage's three at 203.08 to
 211.11. The deck on the final GDS itself is one of the own checks (``make antenna``),
-still to come. The deck on this build's partition GDS, run the same way (``tests/antenna/run.sh``,
+which the third session ran (below). The deck on this build's partition GDS, run the same way (``tests/antenna/run.sh``,
 4 threads) beside the top's sign-off run, marked nothing either (971 s).
 
 Before and after
@@ -186,24 +190,25 @@ them.
        stricter count
    * - Stricter deck, top with the partitions merged
      - 5 gates at 200.1 to 202.8 (run 09)
-     - no gate (a scratch stream of the final wiring); the deck on the final GDS is to come
+     - no gate: a scratch stream of the final wiring, and ``make antenna`` on the final
+       GDS (0 markers, 1,743 s at 3 threads)
    * - Stricter deck, partition
      - 2 gates at 202.83 and 200.06
-     - no gate (``tests/antenna/run.sh`` on this build's GDS, 4 threads, 971 s; the own
-       check ``make antenna`` is to run it again)
+     - no gate (``tests/antenna/run.sh`` on this build's GDS, 4 threads, 971 s, and
+       ``make antenna``, 0 markers, 729 s at 3 threads)
    * - Partition setup, hold (sign-off)
      - +0.0947 ns, +0.0490 ns
      - +0.0847 ns, +0.0585 ns
    * - Top setup, hold
      - +0.3305 ns, +0.0329 ns in ``shift`` (sign-off)
-     - +0.321 ns, +0.077 ns (the flow's last round); +0.06 ns in ``shift`` after its
-       session; sign-off's figures below
+     - +0.3194 ns, +0.0550 ns in ``shift`` and +0.0773 ns in ``func`` and ``mbist``
+       (sign-off, the ``--record`` run of the third session)
    * - Slew and load
      - met at both levels (sign-off ``electrical``)
      - met at both levels (sign-off ``electrical``: partition, and top 28 of 28)
    * - Clock slew
      - partition 96.0 ps, top 71.3 ps
-     - partition 96.7 ps; top below
+     - partition 96.7 ps, top 85.1 ps
    * - Die, utilization
      - 3,375.36 x 2,249.10 um (7.59 mm2); partition 54.3%
      - the same outline; partition 54.3%
@@ -229,14 +234,154 @@ target passed::
 
 Its inputs are the two levels' placed databases, which no later stage changes.
 
-Still to come
+Third session
 -------------
 
-- The own checks on the final databases (``make signoff-own``: flat timing, physical
-  figures, the four-state reset check, the scan shift simulation, memory enables, the
-  views check, the stricter deck on each level's GDS, power), in the same checkout.
-- The release runs: the partition's first (``signoff run signoff/rdet_part.toml
-  --release``), since the top's ``levels`` check reads the partition's last run, then the
-  top's into a folder of its own. The partition's normal run was made at commit 2780049;
-  its release run is to be made at the release commit.
-- The README's statement of release 1.1 and its targets table from this build.
+The build folder and the checkout were those of the second session. The checkout was
+moved on to acdd21e (run record only), and the partition's figures of its first-session
+run were committed (0fa874e), so that each release run compares its figures with the
+committed record. No stage of the flow ran again: the own checks and sign-off runs below
+read the databases, GDS and views that the first two sessions wrote.
+
+The top's sign-off run of the second session, which had stopped in DRC, was not made
+again in one piece. Its figures were recorded from a run of every check that gives one
+(``signoff run signoff/rdet_top.toml --record --only`` with design, bench, coverage,
+gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, routing,
+antenna, power, ir, timing, rebuilt, goals and lock; 27 passed, 853 s at 7 jobs), and the
+whole set of checks, DRC included, was left to the top's release run. That run began
+beside the partition's release run, and it read the partition's power while the
+partition's run had emptied its folder, so its power check counted each partition at
+nothing (11.33 mW for the top, with the note that the partition's power was only what its
+Liberty states). The power and IR checks were run again with ``--record --only power,ir``
+in a folder of their own once the partition's release run had ended, and counted each
+partition at the 17.04 mW of that run: 79.50 mW, where release 1.0 had 79.46 mW. That
+figure replaced the first in ``runs/signoff.csv``; every other figure is the first run's.
+
+The partition's release run (``signoff run signoff/rdet_part.toml --release -j 7``, 41
+minutes) passed::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   ...
+   PASS  drc          3 of 3 items passed, 1045 s
+   PASS  lvs          3 of 3 items passed, 1058 s
+   PASS  gatesim      20 of 20 items passed, 1068 s
+   PASS  mutants      2 of 2 items passed, 1361 s
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS rdet_part: 31 passed; not applicable: frozen, levels, faults
+
+The top's release run followed it, into a folder of its own (``signoff run
+signoff/rdet_top.toml --release -j 13 --out build/signoff-release/rdet_top``)::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      13 of 13 items passed, 1 s
+   ...
+   PASS  power        5 of 5 items passed, 892 s
+
+and had passed every check up to the routing and power checks when the session ended,
+with ``drc``, ``lvs``, ``mutants``, ``ir`` and ``rtl`` still running. The end of the
+session stopped it, so it has no verdict; its passed checks are not counted here.
+
+Sign-off figures
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Sign-off figures, run 12 (slow corner for setup, fast for hold)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - ``rdet_part``
+     - ``rdet_top``
+     - Limit
+   * - Setup, ``func`` and ``mbist``
+     - +0.0847 ns
+     - +0.3194 ns (``rpt_tready`` to ``queue_words[8]_reg/D``)
+     - 0
+   * - Setup, ``shift``
+     - +20.846 ns
+     - +0.858 ns (``tdo``)
+     - 0
+   * - Hold, fast, worst mode
+     - +0.0585 ns
+     - +0.0550 ns (``shift``, ``access_rdata[30]_reg`` to ``reg_rdata[30]_reg``);
+       +0.0773 ns in ``func`` and ``mbist``
+     - 0
+   * - Clock slew
+     - 96.7 ps
+     - 85.1 ps
+     - 150 ps
+   * - Port register skew, worst
+     - 0.175 ns (``tck``, ``shift``), 0.166 ns (``clk_core``)
+     - 0.240 ns (``clk_core``), 0.552 ns (``clk_reg``), 0.580 ns (``tck``, ``shift``)
+     - 0.5 ns (``clk_core``), 1.2 ns (``clk_reg``), 1.5 ns (``tck``)
+   * - IR drop, worst rail
+     - 0.058% (``VSS``)
+     - 0.179% (``VDD``), 0.122% (``VSS``)
+     - 0.8% a level
+   * - Power, ``workload``, typical corner
+     - 17.04 mW
+     - 79.50 mW, each partition at 17.04 mW
+     -
+   * - Cell area, wire
+     - 555,513 um2
+     - 615,804 um2, 2,414,818 um of wire, 219,860 vias
+     -
+   * - Timed endpoints, exceptions
+     - 40,506, 7 exceptions
+     - 49,026, 40 exceptions over 11,954 endpoints
+     -
+
+The figures are those of the partition's release run and of the top's ``--record`` run
+and its power and IR run. The top's layout decks (``drc``) have no verdict in run 12: the
+second session's run and the third session's release run were both stopped in them.
+
+Own checks
+~~~~~~~~~~
+
+The own checks of ``make signoff-own`` ran in the same checkout, each by its own command
+as that target runs it, so that they could run beside the sign-off runs: the physical
+figures, the four-state reset check, the scan shift simulation, the memory enables and
+power at once; ``make antenna views-check`` beside them; flat timing once the partition's
+release run had ended, since it reads the partition's and the top's sign-off netlists and
+parasitics in their run folders (the top's from the ``--record`` run above; the top's
+release run wrote to a folder of its own).
+
+.. list-table:: Own checks, run 12
+   :header-rows: 1
+   :widths: 26 50 12
+
+   * - Check
+     - Result
+     - Verdict
+   * - Flat timing (``scripts/flat_timing.sh``), 3 modes at slow and fast
+     - setup +0.085 ns (``func`` and ``mbist``, slow), +0.885 ns (``shift``); hold
+       +0.058 ns (``func`` and ``mbist``, fast), +0.055 ns (``shift``); no unconstrained
+       endpoint; six sessions of 100 to 112 s
+     - pass
+   * - Physical figures (``scripts/physical_report.tcl``)
+     - partition utilization 54.3%, channels between partitions 26.46 um
+     - pass
+   * - Four-state reset check (``tests/xprop``), final netlists
+     - no control output unknown after reset, 4,400 frames, 1,614 s
+     - pass
+   * - Scan shift (``tests/scan_shift``), final netlists
+     - all 10 chains flushed (2,151 to 2,496 flops), two-state and four-state
+     - pass
+   * - Memory enables (``tests/sram_enable``)
+     - 14 memory ports in ``workload``, ``partial``, ``idle`` and ``mbist``, no enable
+       cycle without a request in 1,446,061 enable cycles
+     - pass
+   * - Hand-off views (``make views-check``)
+     - standalone SDC give the working constraints' port slacks in every mode and corner
+       (223 partition and 434 top ports, 0.000 ps apart), and the top's Liberty model agrees
+       with the routed top at each corner (1,624 arcs within 0.020 ns or 2%)
+     - pass
+   * - Stricter antenna deck (``make antenna``), final GDS
+     - partition: 0 markers (729 s at 3 threads); top with the partitions merged: 0
+       markers (1,743 s at 3 threads); 56 and 670 diodes listed, none joining no gate
+     - pass
+   * - Power ratios and clock gating (``tests/power``), final netlists
+     - the gate-level simulations of ``workload``, ``partial`` and ``idle`` were running
+       when the session ended, which stopped them
+     - no verdict

@@ -260,7 +260,8 @@ run 04 gives sign-off's figures on the extracted, routed design.
    * - 12
      - 2780049
      - ``rdet_part``
-     - release 1.1 build: GDS, views, sign-off (PASS, locked limits beside it); equal to 11c
+     - release 1.1 build: GDS, views, sign-off (PASS, locked limits beside it); equal to 11c;
+       release run at 0fa874e: SIGNOFF PASS
      - +0.085
      - 0.00
      - +0.058 (fast)
@@ -272,10 +273,12 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - ad1872b
      - ``rdet_top``
      - release 1.1 build: routed repair, GDS, views (committed); 670 diodes; stricter deck
-       on a stream of its wiring: no gate; sign-off not finished
-     - +0.321 (flow, last round)
+       on the final GDS: no gate; sign-off figures from a ``--record`` run of every check
+       but ``drc``, ``lvs`` and ``mutants`` at 0fa874e (all passed); the layout decks and
+       the release run stopped by a session's end, no verdict
+     - +0.319
      - 0.00
-     - +0.077 (flow, last round)
+     - +0.055 (fast, ``shift``)
      - 0
      - 0 (router)
      - 7.59 mm2 die
@@ -283,4 +286,4 @@ run 04 gives sign-off's figures on the extracted, routed design.
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
-:doc:`11_antennas`, :doc:`12_release_1_1`.
+:doc:`11_antennas`, :doc:`12_release_1_1`, :doc:`13_release_1_1_rebuild`.
