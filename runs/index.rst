@@ -283,6 +283,29 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0 (router)
      - 7.59 mm2 die
 
+   * - 13
+     - 0fa874e
+     - ``rdet_part``
+     - release 1.1 built again on a new machine: GDS, views equal to the committed ones;
+       sign-off (PASS, ``--record``, figures equal to run 12's) and release run (PASS)
+     - +0.085
+     - 0.00
+     - +0.058 (fast)
+     - 0 (global route)
+     - 0
+     - 54.3% of 1.476 mm2
+   * - 13
+     - 0fa874e
+     - ``rdet_top``
+     - release 1.1 built again: global route and route equal to run 12's (554 diodes);
+       routed repair under way
+     - +0.42 (global route)
+     -
+     - +0.06 (global route)
+     - 0
+     -
+     - 7.59 mm2 die
+
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
