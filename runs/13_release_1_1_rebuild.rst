@@ -9,8 +9,10 @@ release again, from the same committed files, with the same command::
    make -k -j2 signoff SIGNOFF_FLAGS=--record CI_JOBS=7
 
 in the checkout at commit 0fa874e with an empty build folder and the locked limits beside
-it, at 8 threads a stage. The checkout's uncommitted changes were the run records and the
-README only, which no stage reads. The new machine is the same kind (15 cores, 48 GiB)
+it, at 8 threads a stage. The checkout's uncommitted changes were the run records, the
+README and the top's rows of ``runs/signoff.csv`` (run 12's top figures, committed since at
+e6f2814), which no stage reads; the partition's sign-off and release runs below ran in
+that checkout. The new machine is the same kind (15 cores, 48 GiB)
 with the same tools; it ran the flow about six times faster than the last one by the
 clock.
 
