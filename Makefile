@@ -5,6 +5,9 @@ SHELL := /bin/bash
 PROJECT := $(CURDIR)
 BUILD := build/flow
 THREADS := 8
+# The top's OpenROAD sessions take the rest of a 15-core machine beside the partition's build. Each level's
+# results repeat only at its own count.
+TOP_THREADS := 12
 export TMPDIR := /tmp
 
 # Remove a half-written target when its recipe fails
@@ -23,6 +26,8 @@ ORFS = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile
   PROJECT=$(PROJECT) WORK_HOME=$(abspath $(BUILD))/orfs NUM_CORES=$(THREADS) \
   YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad)
 OPENROAD = openroad -no_init -exit -threads $(THREADS)
+OPENROAD_part = $(OPENROAD)
+OPENROAD_top = openroad -no_init -exit -threads $(TOP_THREADS)
 ORFS_RESULTS = $(abspath $(BUILD))/orfs/results/ihp-sg13g2
 
 # Write a stage key: the hash of its inputs' content, rewritten only when that changes
@@ -76,7 +81,7 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constra
 # database is kept when make stops, since the progress file then makes make run the stage again
 .PRECIOUS: $(BUILD)/$(1)/$(2).odb
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
-	BUILD=$(BUILD) OPENROAD="$(OPENROAD)" flow/stage.sh $(1) $(2) "$(if $(5),$(5),slow)" $(firstword $(3)) \
+	BUILD=$(BUILD) OPENROAD="$(OPENROAD_$(1))" flow/stage.sh $(1) $(2) "$(if $(5),$(5),slow)" $(firstword $(3)) \
 	  $(if $(filter $(2),$(MODE_HOLD_STAGES)),$(MODE_HOLD_SCRIPT_$(2)) "$(HOLD_MODES_$(1))" $(if $(filter $(2),eco),flow/eco_final.tcl))
 endef
 REPAIR_CORNERS := slow fast

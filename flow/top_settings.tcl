@@ -73,8 +73,11 @@ set eco_design_on_estimate 1
 
 # Global routing: crowding Metal2 slows the detailed router
 # The spine's middle, where the clock gates and their trees meet, overflowed after the repair with Metal2
-# and Metal3 held to 35% and 50% of their tracks, so the top keeps 40% and 60% of them.
-set layer_adjustments {Metal2 0.6 Metal3 0.4 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# and Metal3 held to 35% and 50% of their tracks, so the top keeps 40% of Metal2. The spine's foot, where
+# the frame stream's pins meet their hold buffers and input buffers, overflowed horizontally by 1 to 4
+# tracks after the antenna repair with 60% of Metal3 and 85% of Metal5 (Metal5 at 9% use over the
+# whole top), so the top keeps 75% of Metal3 and 95% of Metal5.
+set layer_adjustments {Metal2 0.6 Metal3 0.25 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 
 # Clock roots: the tree builder leaves the partitions' insertion delay to the flow
 set cts_options {-no_insertion_delay}
