@@ -1066,6 +1066,45 @@ module rdet_tb;
     if (host.longest_access == 0)
       fail("regs: no access was timed");
     reads_beside_descriptors();
+    writes_beside_frame();
+  endtask
+
+  // Partition writes beside a frame on a slow core clock
+  // A write launched in the cycle that a frame is taken reaches the partition while the frame is
+  // in its filters. Only offsets 0x10 to 0x3F wait for it there, and the gate that the frame opens
+  // can save the other writes one core edge, so they may take fewer edges than with no frame.
+  task automatic timed_write(input logic [7:0] offset, input bit with_frame,
+                             output longint unsigned edges);
+    if (with_frame)
+      frames.send('0);
+    core_period = READ_CORE_PERIOD;
+    host.write(part_address(0, offset), 32'd50);
+    edges = ack_edge - launch_edge;
+    core_period = nominal_core_period;
+    frames.settle();
+  endtask
+
+  task automatic writes_beside_frame();
+    longint unsigned alone;
+    longint unsigned threshold;
+    longint unsigned unlisted;
+
+    $display("regs: partition writes beside a frame on a %0.0f ns core clock", READ_CORE_PERIOD);
+    host.limit_on = 1'b0;
+    timed_write(8'h40, 1'b0, alone);
+    timed_write(PART_THRESH, 1'b1, threshold);
+    timed_write(8'h40, 1'b1, unlisted);
+    host.limit_on = 1'b1;
+    $display("regs: offset 40 takes %0d core edges alone and %0d beside a frame, THRESH[0] %0d beside a frame",
+             alone, unlisted, threshold);
+
+    // Check that the frame was still in the filters, then that offset 0x40 did not wait for it
+    if (threshold <= alone)
+      fail($sformatf("regs: THRESH[0] write beside a frame took %0d core edges, %0d for a write alone, so the frame had left the filters",
+                     threshold, alone));
+    if (unlisted > alone)
+      fail($sformatf("regs: write to offset 40 beside a frame took %0d core edges, %0d alone, so it waited for the filters",
+                     unlisted, alone));
   endtask
 
   // Partition reads beside a descriptor on a slow core clock
