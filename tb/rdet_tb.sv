@@ -1793,6 +1793,12 @@ module rdet_tb;
     mbist_write(6'h3E);
     wait (!bist_window);
 
+    // Check that the end of the restarted run cleared the histograms
+    for (int p = 0; p < 4; p++)
+      plan_check(part_address(p, PART_HIST_DATA), 32'h0, 32'hFFFFFFFF,
+                 $sformatf("partition %0d histogram word 0 after a run restarted by a core reset", p));
+    run_plan();
+
     // BIST in mid-traffic with reports queued and the host ready
     $display("mbist: queue 16 reports");
     reports.policy = reports.HOST_HOLD;
