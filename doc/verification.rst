@@ -43,7 +43,9 @@ TAP, and checks every report and read against the case. It runs these tests:
        templates written before a channel enable), back-to-back requests, and reads of
        partitions 0 and 1 in each of
        the core cycles around a descriptor write on a 200 ns core clock, while all four
-       partitions see the same pulses
+       partitions see the same pulses. On the same clock, a write to partition offset
+       ``0x40`` made as a frame is taken must take no more core edges than with no frame,
+       and a ``THRESH`` write made the same way must take more.
    * - ``resets``
      - Each reset alone and all three together at their least lengths, random sets of
        resets in traffic (seeds 1 and 2, the report queue in seed 1 only), and a core
@@ -55,7 +57,8 @@ TAP, and checks every report and read against the case. It runs these tests:
    * - ``mbist``
      - IDCODE and BYPASS, BIST runs on a quiet core and in traffic, a core reset and a TAP
        reset during a run. The quiet run is started and ended with ``tck`` stopped at 0
-       after its falling edge in Update-DR.
+       after its falling edge in Update-DR. After the run that the core reset restarted,
+       histogram word 0 of every partition must read 0.
 
 Each test prints ``BENCH PASS`` or the failing compare. Sign-off runs the tests with
 coverage, on mutants and on the final netlists. At RTL freeze (commit 450d912) the bench
@@ -107,6 +110,50 @@ The bench sees none of the four survivors, for the reasons in the table.
      - Equivalent. Its input is held at 0 in reset, so the first clock edge of every
        reset clears it. Before that edge it reaches only the next stage's flops, which the
        reset holds, and the pass state, which is idle in reset.
+
+On the partition, sign-off draws 30 mutants over all modules and 20 more in control
+logic. The bench catches 26 of the 30 and 19 of the 20, against bars of 26 and 14
+(``signoff run --only lock,design,bench,mutants`` on the partition, with the RTL and bench
+of commit 7a7561a). Two of them are caught
+by checks added for them:
+
+- The write wait of the partition registers without its upper bound
+  (``u_regs.detect_window``), so that a write above offset ``0x3F`` also waits for a
+  frame to leave the filters. The ``regs`` test times a write to offset ``0x40`` made as
+  a frame is taken, against the same write with no frame. A ``THRESH`` write made the
+  same way must take longer, which shows that the frame was in the filters.
+- The partition's hold released when it leaves reset straight into a BIST run
+  (``u_bist.hold_n``). After a core reset in a run, the memory clear then runs during
+  the run, and the histograms keep the BIST pattern. The ``mbist`` test reads histogram
+  word 0 of every partition after that run.
+
+The bench sees none of the partition's five survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Survivor
+     - Why the bench does not see it
+   * - ``u_bist.wait_count`` counts 1, 2, 1, 2 instead of stopping at 3
+     - Equivalent. The count is compared only with 0 in the leave state and with 1 in
+       the exit state, which is entered with the count cleared, and it never returns
+       to 0.
+   * - ``u_hist_ram`` port A write enable raised with every BIST access
+     - Every BIST read on port A also writes the data that it expects, with a full
+       mask. A fault-free macro already holds that data and returns the written word,
+       so only a fault in port A's read path would be hidden. The bench's macros have
+       none, and the BIST stuck-cell check (``tests/bist_stuck``) is not run on mutants.
+   * - ``desc_end_time`` bit 2 stuck at 0 in the dwell parity select
+     - Unreachable. The partition's ``DWELL_K`` resets to 12 and is clamped to 12 to 24,
+       so bit 2 is never selected.
+   * - ``u_fitter.first`` cleared whether or not ``stopped`` is set
+     - Equivalent. ``stopped`` rises only in a cycle that also clears ``first``, and both
+       return to their reset values together in the idle state.
+   * - ``u_events.evt_data`` loaded in every cycle
+     - It differs only while ``evt_valid`` is low, since a cycle with a send loads the
+       same queue head either way, and the top's event FIFO takes ``evt_data`` only with
+       ``evt_valid``. Only a bench of the partition alone could see it.
 
 Sign-off
 --------
