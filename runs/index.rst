@@ -327,9 +327,21 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 12 gcells, 1 to 4 tracks
      -
      - 7.59 mm2 die
+   * - 15
+     - ee99e8c
+     - ``rdet_top``
+     - 75% of Metal3 and 95% of Metal5 kept at global route, 12 threads: global route
+       route, routed repair, GDS and views; not signed off, four-state check fails on
+       ``scan_out[9]``
+     - +0.120 (routed repair)
+     - 0.00
+     - +0.057 (fast, routed repair)
+     - 0 (global route)
+     - 0 (router)
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
 :doc:`11_antennas`, :doc:`12_release_1_1`, :doc:`13_release_1_1_rebuild`,
-:doc:`14_rtl_repairs`.
+:doc:`14_rtl_repairs`, :doc:`15_top_layout`.
