@@ -173,8 +173,10 @@ runs:
        latch each at the top (291 s)
    * - ``tests/xprop`` on both final netlists
      - ``xprop: FAIL, 43 errors``: ``scan_out[9]`` is unknown after the resets (``ERROR
-       unknown scan_out x000000000`` from 8 ns on). The register that drives it through
-       its output buffers was not traced in this run. This is a listed miss.
+       unknown scan_out x000000000`` from 8 ns on). Its driver, through five buffers, is
+       ``u_track.u_dwell.pulse_count[502]_reg``, the last flop of chain 9, which has an
+       asynchronous reset in the netlist. Why it stays unknown was not traced in this
+       run. This is a listed miss.
    * - ``tests/power``
      - ``POWER PASS``: idle 8.36 mW and partial load 28.75 mW against full load
        88.27 mW (ratios 0.095 and 0.326, limits 0.15 and 0.40); 98.81% of all flops
