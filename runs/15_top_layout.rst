@@ -183,8 +183,9 @@ runs:
        behind a clock gate, flat, 94.8% of the top's and 98.3% of each partition's
        behind a gate of their own level
    * - stricter antenna deck, top GDS
-     - not finished when the run ended (6 threads; 700 diodes listed, 464 joined at their
-       net's lowest metal at the gate)
+     - ``antenna: 0 markers at 0 gates``, ``antenna: no gate above the limit`` (6
+       threads, 1,993 s; 700 diodes listed, 464 joined at their net's lowest metal at
+       the gate)
    * - ``make views-check``
      - ``views-check: standalone SDC and Liberty model pass`` (top Liberty: 1,624 arcs
        within 0.020 ns or 2.0% of the routed timing at each corner)
@@ -196,8 +197,7 @@ The top's sign-off run (``signoff run signoff/rdet_top.toml --record``) was not 
 this layout: its layout decks alone took over an hour in earlier runs, longer than this
 run had left. Flat timing across the hierarchy (``scripts/flat_timing.sh``) reads that
 run's netlist and parasitics, so it was not run either, and neither was a release run
-of either level. The four-state check's failure on ``scan_out[9]`` is open, and the
-stricter antenna deck's verdict on the top is missing. The README's targets table therefore keeps release 1.0's sign-off
+of either level. The four-state check's failure on ``scan_out[9]`` is open. The README's targets table therefore keeps release 1.0's sign-off
 figures for the top.
 
 The flow writes the first global route's congestion report again under a garbled file
