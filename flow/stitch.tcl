@@ -86,6 +86,20 @@ foreach root [lsort -unique [lmap flop $flops {lindex $flop 0}]] {
   }
 }
 
+# Tell whether a flop's reset pin is driven by a tie cell
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] getName] eq "sg13g2_tiehi"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Cut the order into chains of nearly equal length
 set chain_count [llength $scan_chains]
 set total [llength $ordered]
@@ -101,8 +115,26 @@ for {set k 0} {$k < $chain_count} {incr k} {
   set previous_inst ""
   set lockups 0
 
+  # End the chain on a flop with a reset
+  # The scan output follows the last flop in functional mode as well, and a flop without a reset (the
+  # register bridge's held words) would leave that port unknown through reset and until its first load.
+  set members [lrange $ordered $first $last]
+  set end [llength $members]
+  while {$end > 0 && [reset_tied [lindex $members [expr {$end - 1}] 1]]} {
+    incr end -1
+  }
+  if {$end == 0} {
+    error "scan: chain $chain has no flop with a reset to end on"
+  }
+  if {$end < [llength $members]} {
+    set moved [lindex $members [expr {$end - 1}]]
+    set members [lreplace $members [expr {$end - 1}] [expr {$end - 1}]]
+    lappend members $moved
+    puts "scan: chain $chain ends on [[lindex $moved 1] getName], moved past [expr {[llength $members] - $end}] flops without a reset"
+  }
+
   # Link each flop's scan input to the previous flop's output
-  foreach entry [lrange $ordered $first $last] {
+  foreach entry $members {
     lassign $entry root inst
 
     # Hold the shifted bit for half a cycle where the clock source changes
