@@ -173,10 +173,10 @@ runs:
        latch each at the top (291 s)
    * - ``tests/xprop`` on both final netlists
      - ``xprop: FAIL, 43 errors``: ``scan_out[9]`` is unknown after the resets (``ERROR
-       unknown scan_out x000000000`` from 8 ns on). Its driver, through five buffers, is
-       ``u_track.u_dwell.pulse_count[502]_reg``, the last flop of chain 9, which has an
-       asynchronous reset in the netlist. Why it stays unknown was not traced in this
-       run. This is a listed miss.
+       unknown scan_out x000000000`` from 8 ns on). This run's trace named
+       ``u_track.u_dwell.pulse_count[502]_reg`` as the driver, which is wrong: that flop
+       ends chain 8. The driver is a held word of the register bridge, which has no
+       reset (Run 16: the top's last scan chain ends on a register with a reset).
    * - ``tests/power``
      - ``POWER PASS``: idle 8.36 mW and partial load 28.75 mW against full load
        88.27 mW (ratios 0.095 and 0.326, limits 0.15 and 0.40); 98.81% of all flops
@@ -190,15 +190,49 @@ runs:
      - ``views-check: standalone SDC and Liberty model pass`` (top Liberty: 1,624 arcs
        within 0.020 ns or 2.0% of the routed timing at each corner)
 
-What was not run
-----------------
+Sign-off
+--------
 
-The top's sign-off run (``signoff run signoff/rdet_top.toml --record``) was not made on
-this layout: its layout decks alone took over an hour in earlier runs, longer than this
-run had left. Flat timing across the hierarchy (``scripts/flat_timing.sh``) reads that
-run's netlist and parasitics, so it was not run either, and neither was a release run
-of either level. The four-state check's failure on ``scan_out[9]`` is open. The README's targets table therefore keeps release 1.0's sign-off
-figures for the top.
+The top's sign-off run (``make -k signoff-top -o signoff-part SIGNOFF_FLAGS=--record
+CI_JOBS=8``) ran on this layout in the next working session, at commit b720ba1 with
+run 14's partition and its sign-off, beside run 16's route. It took 2 hours 30 minutes,
+of which the layout decks took all but the first 40 minutes::
+
+   PASS  slack        60 of 60 items passed, 338 s
+   PASS  gatesim      20 of 20 items passed, 1208 s
+   PASS  ir           2 of 2 items passed, 1762 s
+   PASS  lvs          12 of 12 items passed, 1947 s
+   PASS  drc          3 of 3 items passed, 8994 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS rdet_top: 31 passed; not applicable: frozen, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Top sign-off
+     - Run 10 (release 1.0)
+     - Run 15
+   * - Setup, slow corner
+     - +0.330 ns
+     - +0.120 ns (``func`` and ``mbist``)
+   * - Hold, fast corner
+     - +0.033 ns (``shift``)
+     - +0.030 ns (``shift``), +0.057 ns (``func``)
+   * - Static IR drop, VDD
+     - 0.315%
+     - 0.323% (3.88 mV, limit 0.8%)
+   * - Clock slew
+     - 71.3 ps
+     - 83.1 ps
+   * - DRC, LVS
+     - clean
+     - clean
+
+The ``workload`` test draws 76.22 mW at the typical corner, 65.76 mW of it in the
+macros. The four-state check still fails on this layout, so this top is signed off by
+``signoff`` but not by the project's own checks. Flat timing across the hierarchy
+(``scripts/flat_timing.sh``) was not run on it, and no release run was made.
 
 The flow writes the first global route's congestion report again under a garbled file
 name in the checkout's root after some later incremental routes (four such files in the

@@ -330,14 +330,14 @@ run 04 gives sign-off's figures on the extracted, routed design.
    * - 15
      - ee99e8c
      - ``rdet_top``
-     - 75% of Metal3 and 95% of Metal5 kept at global route, 12 threads: global route
-       route, routed repair, GDS and views; not signed off, four-state check fails on
+     - 75% of Metal3 and 95% of Metal5 kept at global route, 12 threads: global route,
+       route, routed repair, GDS and views; sign-off PASS, four-state check fails on
        ``scan_out[9]``
-     - +0.120 (routed repair)
+     - +0.120 (sign-off)
      - 0.00
-     - +0.057 (fast, routed repair)
+     - +0.030 (fast, ``shift``, sign-off)
      - 0 (global route)
-     - 0 (router)
+     - 0 (sign-off)
      - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
