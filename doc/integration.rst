@@ -350,7 +350,8 @@ given under JTAG TAP in the Interface page.
 For scan, set ``test_mode`` and ``scan_en`` to 1, hold the three resets high and
 ``clk_core`` and ``clk_reg`` at 0, and clock ``tck``. All registers then run on
 ``tck`` through the test clock muxes. The chains shift one bit a ``tck`` cycle from
-``scan_in[k]`` to ``scan_out[k]``.
+``scan_in[k]`` to ``scan_out[k]``. Outside test mode ``scan_out[k]`` follows the last
+register of chain k, which is 0 while the resets are asserted.
 
 .. list-table::
    :header-rows: 1

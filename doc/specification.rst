@@ -352,7 +352,9 @@ There are 10 scan chains. Chains 0 to 7 run through the two chains of each parti
 (chains 2p and 2p+1 through partition p) and chains 8 and 9 hold the top's registers.
 The TAP's own registers, every falling-edge register and the first stage of every
 synchronizer are left out. The one exception is bit 0 of the TAP's instruction shift
-register, which synthesis leaves unnamed and which therefore sits on chain 8. In
+register, which synthesis leaves unnamed and which therefore sits on chain 8. Every
+chain ends on a register with an asynchronous reset, because ``scan_out`` follows that
+register in functional mode and must be known from reset on. In
 ``shift`` every register runs on ``tck`` through the test clock muxes. In test mode the
 reset synchronizers and the BIST hold are bypassed, so each domain is reset straight from
 its reset pin and no shifting register can reset logic during a shift.
