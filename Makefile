@@ -235,14 +235,17 @@ $(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl 
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/diode_place.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/top/grt.odb))
 $(eval $(call stage,top,eco,flow/eco.tcl flow/eco_modes.tcl flow/eco_final.tcl flow/diode_place.tcl flow/lef_antennas.py constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
-# The final top is the routed repair's database with the fillers beside the memories removed, since the
-# top's rows reach the memories' sides (the partition's rows stop at its macro halos)
-$(eval $(call stage,top,final,flow/fill_clearance.tcl,$(BUILD)/top/eco.odb))
+# The router's antenna check once more on the routed repair's database, with a repair when it finds a net
+$(eval $(call stage,top,antenna,flow/antenna_eco.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/top/eco.odb))
+# The final top is that database with the fillers beside the memories removed, since the top's rows reach
+# the memories' sides (the partition's rows stop at its macro halos)
+$(eval $(call stage,top,final,flow/fill_clearance.tcl,$(BUILD)/top/antenna.odb))
 $(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/part/final.gds flow/gds.sh
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
 
-.PHONY: top-cts top-grt top-route top-eco top-final top-gds
+.PHONY: top-cts top-grt top-route top-eco top-antenna top-final top-gds
 top-eco: $(BUILD)/top/eco.odb
+top-antenna: $(BUILD)/top/antenna.odb
 top-final: $(BUILD)/top/final.odb
 top-cts: $(BUILD)/top/cts.odb
 top-grt: $(BUILD)/top/grt.odb

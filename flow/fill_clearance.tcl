@@ -1,7 +1,7 @@
 # Well clearance at the memories' sides
 
 source flow/common.tcl
-read_db $build/eco.odb
+read_db $build/antenna.odb
 set block [ord::get_db_block]
 
 # Clear the fillers beside each memory
