@@ -339,9 +339,22 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0 (global route)
      - 0 (sign-off)
      - 7.59 mm2 die
+   * - 16
+     - c8e923d
+     - ``rdet_top``
+     - every scan chain ends on a register with a reset: global placement to the routed
+       repair and final netlist, four-state check and scan shift pass; the routed repair
+       left 2 nets over the router's antenna ratio, repaired in a new antenna stage
+      ; that stage had not finished
+     - +0.337 (routed repair)
+     - 0.00
+     - +0.033 (fast, routed repair)
+     - 0 (global route)
+     - 2 antenna nets (router)
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
 :doc:`11_antennas`, :doc:`12_release_1_1`, :doc:`13_release_1_1_rebuild`,
-:doc:`14_rtl_repairs`, :doc:`15_top_layout`.
+:doc:`14_rtl_repairs`, :doc:`15_top_layout`, :doc:`16_top_scan_end`.

@@ -1,0 +1,157 @@
+Run 16: the top's last scan chain ends on a register with a reset
+==================================================================
+
+Run 15's final top failed the four-state reset check with 43 errors, all on one port::
+
+   8 ns: ERROR unknown scan_out x000000000
+   17 ns: ERROR unknown scan_out x000000000
+   ...
+
+Cause
+-----
+
+Run 15's record named the wrong driver. Traced again through the final netlist, the
+port is driven through eight buffers by ``g_cfg[0].u_cfg_master.addr[6]_reg``, whose
+``RESET_B`` is tied high. Synthesis names that flop after the configuration master's
+``addr`` input, but it is bit 6 of the register bridge's ``held_addr``, one of the held
+request words that lost their reset in the bridge repair of run 14. Chain 9 ended on it,
+and in functional mode a scan output follows the last flop of its chain. An Icarus probe
+on the flop showed its clock stopped and ``Q`` unknown from time 0 until the first
+``clk_reg`` edge after the resets are released (380 ns), where the check looks from 8 ns.
+The held words are loaded only for a host access, so the unknown value is expected of
+them and the RTL stays as it is.
+
+Fix
+---
+
+The scan stitch (``flow/stitch.tcl``) now ends every chain on a flop with a reset. When
+the last flop of a chain has its ``RESET_B`` on a tie cell, the last flop of the chain
+that has a reset is moved to its end. Both partition chains already ended on reset flops
+(``u_detect.u_pulse_extract.arrival[59]_reg`` and ``width[27]_reg``), and so did chain 8,
+so only chain 9 changed::
+
+   scan: chain 9 ends on reg_rdata\[0\]_reg, moved past 35 flops without a reset
+   scan: chain 9 has 2493 flops and 1 lockup latches, ends on reg_rdata\[0\]_reg
+
+The partition's global placement, where the stitch runs, came out byte-identical to run
+14's, so the keys of its later stages did not change and its build of run 14 stands. The
+partition was signed off again on that build with the current bench (SIGNOFF PASS, setup
++0.432 ns, hold +0.080 ns, 16.33 mW, the figures of run 14).
+
+A four-state run of 60 frames on the top's placed netlist (``global_place.odb`` written
+out, with the partition's final netlist) passed before the route started::
+
+   78720 ns: 60 frames, 198 reads, 81 writes, 0 reports
+   xprop: PASS
+
+Layout
+------
+
+The top was built again from global placement (``make top-final``, 12 threads) with the
+flow files of commit c8e923d, on the
+partition's committed abstract, beside the top's sign-off run of run 15 and, at low
+priority, the partition's. Every stage gave figures close to run 15's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Run 15
+     - Run 16
+   * - Clock tree hold repair, ``func`` and ``shift``
+     - 1,072 and 366 hold buffers
+     - 1,072 and 366 hold buffers
+   * - Global route
+     - 0 overflow, 268 jumpers, 186 diodes, setup +0.53 ns, hold +0.07 ns
+     - 0 overflow, 269 jumpers, 180 diodes, setup +0.55 ns, hold +0.06 ns
+   * - Route: router's antenna rounds, stricter rounds
+     - 126, 14, 2 diodes; 59, 6, 2 diodes; 2 pin violations left
+     - 101, 8, 2 diodes; 56, 9, 1 diodes; none left
+   * - Routed repair
+     - 306 and 78 slew violations, 48 hold buffers, 1,700 nets touched
+     - 336 and 82 slew violations, 19 hold buffers, 1,681 nets touched
+   * - Routed repair's last round
+     - setup +0.120 ns, hold +0.057 ns
+     - setup +0.337 ns, hold +0.033 ns
+   * - Router's antenna check at the end of the routed repair
+     - no violation
+     - 2 nets
+
+The route took 2 hours 10 minutes and the routed repair 1 hour 24 minutes. Neither test
+mode needed a repair session (``shift`` +0.00 ns, ``mbist`` +0.03 ns).
+
+Antennas left by the routed repair
+----------------------------------
+
+The routed repair ended with two nets over the router's ratio::
+
+   lef_antennas: 57071 gates, 16 at a ratio of 180 or more      16 diodes
+   lef_antennas: 57071 gates, 0 at a ratio of 180 or more
+   [INFO ANT-0002] Found 2 net violations.
+   [INFO ANT-0001] Found 2 pin violations.
+
+One of them is ``net11286``, into ``u_part2/frm_data[24]``, at 316.87 against 200 on
+Metal4. The routed repair runs the router's own antenna rounds until that check is clean
+and then the stricter rounds, each of which routes again, and the route after the 16
+diodes of the stricter round put the two nets back over the router's ratio. The last
+repair's session found slew, load and timing met, so it did not route again and did not
+repeat the antenna rounds. Sign-off's antenna check is the router's check, so this
+database would fail it.
+
+The top gets a stage of its own for this (``flow/antenna_eco.tcl``, ``make
+top-antenna``), between the routed repair and the final stage. It runs the router's check
+on the routed database and passes the database on unchanged when the check is clean.
+Otherwise it places diodes on the routed wires, routes the whole design again along its
+guides and alternates the router's rounds with the stricter ones until neither adds a
+diode. The partition's routed repair ended clean, so the partition does not need this
+stage, and its build stays as it is.
+
+Own checks on the routed repair's netlist
+-----------------------------------------
+
+These ran on ``final.v`` as the final stage wrote it from the routed repair's database,
+before the antenna stage existed, with run 14's partition:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``tests/xprop`` on both final netlists
+     - ``xprop: PASS`` over 4,400 frames, 1,332 reads, 603 writes and 12 reports (1,626 s).
+       Run 15's 43 errors on ``scan_out[9]`` are gone.
+   * - ``tests/scan_shift``
+     - ``flush: all 10 chains passed``, ``window: all 10 chains passed``; chains of 2,117
+       flops through the partitions and of 2,492 and 2,493 flops with one lockup latch
+       each at the top (272 s)
+
+The antenna stage adds only diodes, which have no logic, but neither check was run again
+on its netlist.
+
+The antenna stage's first run
+-----------------------------
+
+The stage (commit e95855b) ran on run 16's routed repair at 12 threads. It found the two nets, placed two
+diodes, and routed the design again along its guides, which took about 30 minutes and
+left 20 nets over the router's ratio::
+
+   [INFO ANT-0002] Found 2 net violations.
+   antenna: the routed repair left violations, repaired here
+   diodes: 2 added by the antenna repair
+   ...
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 20 net violations.
+   diodes: 30 added by the antenna repair
+
+The stage was still in its next round of repair and route when this record was
+written, so run 16 has no final database from it yet.
+
+What was not run
+----------------
+
+The top's sign-off run was not made on run 16. Nor were the power check, flat timing,
+the stricter antenna deck and the views, so ``views/rdet_top`` still holds run 15's
+views, which the next top sign-off run will find different from the ones that its build
+writes until they are copied again (``make views-commit VIEWS_LEVELS=top``).
