@@ -78,6 +78,12 @@ priority, the partition's. Every stage gave figures close to run 15's:
      - no violation
      - 2 nets
 
+.. image:: images/run16_top_final.png
+   :width: 480
+
+Run 16's top after the routed repair and the final stage (``final.odb``, before the
+antenna stage).
+
 The route took 2 hours 10 minutes and the routed repair 1 hour 24 minutes. Neither test
 mode needed a repair session (``shift`` +0.00 ns, ``mbist`` +0.03 ns).
 
