@@ -151,8 +151,16 @@ left 20 nets over the router's ratio::
    [INFO ANT-0002] Found 20 net violations.
    diodes: 30 added by the antenna repair
 
-The stage was still in its next round of repair and route when this record was
-written, so run 16 has no final database from it yet.
+The round that followed routed those diodes and left the router's check clean, and the
+stricter count then put 11 gates at 180 or more, so the stage went on to route 11 more
+diodes::
+
+   [INFO ANT-0002] Found 0 net violations.
+   lef_antennas: 57071 gates, 11 at a ratio of 180 or more
+   strict_antenna_repair: diode strict_diode_686 on cfg_addr\[9\] for u_part1/cfg_addr[1] at 185.63 on Metal4
+
+It was still routing when this record was written, so run 16 has no final database from
+the stage yet.
 
 What was not run
 ----------------
