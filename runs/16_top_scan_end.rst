@@ -159,13 +159,81 @@ diodes::
    lef_antennas: 57071 gates, 11 at a ratio of 180 or more
    strict_antenna_repair: diode strict_diode_686 on cfg_addr\[9\] for u_part1/cfg_addr[1] at 185.63 on Metal4
 
-It was still routing when this record was written, so run 16 has no final database from
-the stage yet.
+The stage was started again from the routed repair's database in the next session, with
+the same key and 12 threads, and repeated the first run's rounds exactly (2, 30 and 11
+diodes). Two more passes followed::
+
+   lef_antennas: 57071 gates, 1 at a ratio of 180 or more; listed in build/flow/top/strict_probe.tsv
+   [INFO DRT-0198] Complete detail routing.
+   [INFO ANT-0002] Found 0 net violations.
+   lef_antennas: 57071 gates, 0 at a ratio of 180 or more; listed in build/flow/top/strict_probe.tsv
+
+The stage took 1 hour 25 minutes and added 44 diodes; ``antenna.rpt`` and the router's
+DRC report are empty. The final stage removed 691 fillers beside two memories, as before,
+and the GDS was streamed with no orphan cell.
+
+.. image:: images/run16_top_antenna.png
+   :width: 480
+
+Run 16's top after the antenna stage and the final stage (``final.odb``).
+
+Own checks on the final top
+---------------------------
+
+These ran on the final top after the antenna stage, with run 14's partition, in
+``/var/cache`` builds of commit c42209c:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - ``tests/xprop``
+     - ``xprop: PASS``, 4,400 frames, 1,332 reads, 603 writes, 12 reports (1,508 s)
+   * - ``tests/scan_shift``
+     - ``window: all 10 chains passed``; chains of 2,117, 2,492 and 2,493 flops (263 s)
+   * - ``tests/sram_enable``
+     - ``sram_enable: 0 failures``
+   * - ``scripts/physical_report.tcl`` (top)
+     - ``physical: PASS``; channels 26.46 um, top utilization 90.8%
+   * - ``tests/power``
+     - ``POWER PASS``: idle 9.48%, partial load 32.58% of 88.29 mW; 98.81% of flops behind
+       a clock gate, flat
+   * - ``make views``, ``make views-check``
+     - ``views-check: standalone SDC and Liberty model pass``; the top's views were
+       copied to ``views/rdet_top``
+   * - ``make antenna-top`` (stricter deck)
+     - ``antenna: 0 markers at 0 gates`` (1,787 s at 4 threads)
+   * - ``scripts/flat_timing.sh``
+     - ``flat: PASS, 6 sessions``; setup +0.376 ns, hold +0.026 ns (``shift``, fast)
+
+Sign-off
+--------
+
+``signoff run signoff/rdet_top.toml -j 8 --record`` on this build, with the partition's
+sign-off report of run 14's build, did not sign the top off::
+
+   FAIL  slack        59 of 60 items passed, 228 s
+           fail hold/shift/fast_1p32V_m40C: -0.001833 ns (at least 0), tdi to u_tap.dr_shift[31]_reg/D; 1 of 11146 endpoints miss, by 0.001833 ns in all
+   PASS  drc          3 of 3 items passed, 7641 s
+   SIGNOFF FAIL rdet_top (not signed off): 30 passed; failed: slack; not applicable: frozen, faults, record
+
+Every other check passed, the views it rebuilt equal the committed ones, and its figures
+are in ``runs/signoff.csv``: setup +0.376 ns, 76.24 mW. The failing path starts at the
+``tdi`` port, whose input delay is taken from the TAP's clock at the register that it
+serves (1.981 ns), and runs through ``hold12977`` (``sg13g2_buf_2``), ``wire7324``,
+an inverter and a NOR4 to the TAP's shift register, 1.8 ps short of hold. Flat timing reads
+the same netlist with the partitions flattened and gives +0.026 ns in ``shift`` at the fast
+corner; the path at the port was not compared between the two.
+
+Cause, as far as read: the antenna stage routes the whole top again along its guides
+after the routed repair's last timing round, and it does not time the result. Its new
+wires moved this port path by a few picoseconds. The remedy is a hold round at the end of
+the antenna stage (or the antenna stage ahead of the routed repair's last round), as a
+scripted stage on this routed database, then the top's sign-off again. Neither was run.
 
 What was not run
 ----------------
 
-The top's sign-off run was not made on run 16. Nor were the power check, flat timing,
-the stricter antenna deck and the views, so ``views/rdet_top`` still holds run 15's
-views, which the next top sign-off run will find different from the ones that its build
-writes until they are copied again (``make views-commit VIEWS_LEVELS=top``).
+No release run was made, and no top of the current flow is signed off.

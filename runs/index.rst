@@ -344,13 +344,13 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - ``rdet_top``
      - every scan chain ends on a register with a reset: global placement to the routed
        repair and final netlist, four-state check and scan shift pass; the routed repair
-       left 2 nets over the router's antenna ratio, repaired in a new antenna stage
-      ; that stage had not finished
-     - +0.337 (routed repair)
+       left 2 nets over the router's antenna ratio, repaired by the antenna stage
+       (e95855b, 44 diodes); own checks pass; sign-off FAIL on one hold path
+     - +0.376 (sign-off)
      - 0.00
-     - +0.033 (fast, routed repair)
+     - -0.0018 (fast, ``shift``, sign-off, ``tdi``)
      - 0 (global route)
-     - 2 antenna nets (router)
+     - 0 (sign-off, router and stricter deck)
      - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
