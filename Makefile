@@ -82,15 +82,18 @@ $(BUILD)/$(1)/$(2).key: $(4) $(3) flow/common.tcl flow/$(1)_settings.tcl constra
 .PRECIOUS: $(BUILD)/$(1)/$(2).odb
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).key
 	BUILD=$(BUILD) OPENROAD="$(OPENROAD_$(1))" flow/stage.sh $(1) $(2) "$(if $(5),$(5),slow)" $(firstword $(3)) \
-	  $(if $(filter $(2),$(MODE_HOLD_STAGES)),$(MODE_HOLD_SCRIPT_$(2)) "$(HOLD_MODES_$(1))" $(if $(filter $(2),eco),flow/eco_final.tcl))
+	  $(if $(filter $(2),$(MODE_HOLD_STAGES)),$(MODE_HOLD_SCRIPT_$(2)) "$(or $(HOLD_MODES_$(1)_$(2)),$(HOLD_MODES_$(1)))" $(if $(filter $(2),eco),flow/eco_final.tcl))
 endef
 REPAIR_CORNERS := slow fast
 
 # Test modes whose hold is repaired in sessions of their own, as each level's settings name them: after the
-# clock tree on estimated wires, and after the functional repair on the routed database
-MODE_HOLD_STAGES := cts eco
+# clock tree on estimated wires, and after the functional repair on the routed database. The top's antenna
+# stage, which routes again, then times every mode once more, shift first as the mode nearest its limit.
+MODE_HOLD_STAGES := cts eco antenna
 MODE_HOLD_SCRIPT_cts := flow/hold_modes.tcl
 MODE_HOLD_SCRIPT_eco := flow/eco_modes.tcl
+MODE_HOLD_SCRIPT_antenna := flow/antenna_modes.tcl
+HOLD_MODES_top_antenna := shift mbist func
 HOLD_MODES_part := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/part_settings.tcl)
 HOLD_MODES_top := $(shell sed -n 's/^set hold_modes {\(.*\)}$$/\1/p' flow/top_settings.tcl)
 
@@ -235,8 +238,9 @@ $(eval $(call stage,top,cts,flow/cts.tcl flow/clock_top.tcl flow/hold_modes.tcl 
 $(eval $(call stage,top,grt,flow/grt.tcl flow/block_antennas.tcl flow/diode_place.tcl flow/hold_modes.tcl $(PART_VIEW_LIBS),$(BUILD)/top/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,top,route,flow/route.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/top/grt.odb))
 $(eval $(call stage,top,eco,flow/eco.tcl flow/eco_modes.tcl flow/eco_final.tcl flow/diode_place.tcl flow/lef_antennas.py constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/route.odb,$(REPAIR_CORNERS)))
-# The router's antenna check once more on the routed repair's database, with a repair when it finds a net
-$(eval $(call stage,top,antenna,flow/antenna_eco.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/top/eco.odb))
+# The router's antenna check once more on the routed repair's database, with a repair when it finds a net,
+# then each mode's hold on the new wires
+$(eval $(call stage,top,antenna,flow/antenna_eco.tcl flow/antenna_modes.tcl flow/diode_place.tcl flow/lef_antennas.py constraints/rdet_top_shift.sdc constraints/rdet_top_mbist.sdc $(PART_VIEW_LIBS),$(BUILD)/top/eco.odb,$(REPAIR_CORNERS)))
 # The final top is that database with the fillers beside the memories removed, since the top's rows reach
 # the memories' sides (the partition's rows stop at its macro halos)
 $(eval $(call stage,top,final,flow/fill_clearance.tcl,$(BUILD)/top/antenna.odb))
