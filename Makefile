@@ -136,7 +136,7 @@ $(eval $(call stage,part,cts,flow/cts.tcl,$(BUILD)/part/place.odb,$(REPAIR_CORNE
 $(eval $(call stage,part,grt,flow/grt.tcl flow/diode_place.tcl,$(BUILD)/part/cts.odb,$(REPAIR_CORNERS)))
 $(eval $(call stage,part,route,flow/route.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/part/grt.odb))
 $(eval $(call stage,part,eco,flow/eco.tcl flow/eco_final.tcl flow/diode_place.tcl flow/lef_antennas.py,$(BUILD)/part/route.odb,$(REPAIR_CORNERS)))
-$(BUILD)/part/final.gds: $(BUILD)/part/eco.odb flow/gds.sh
+$(BUILD)/part/final.gds: $(BUILD)/part/eco.odb flow/gds.sh | $(BUILD)/part/route_timing.txt
 	LEVEL=part flow/gds.sh 2>&1 | tee $(BUILD)/part/gds.log
 
 .PHONY: part-cts part-grt part-route part-eco part-gds
@@ -244,8 +244,35 @@ $(eval $(call stage,top,antenna,flow/antenna_eco.tcl flow/antenna_modes.tcl flow
 # The final top is that database with the fillers beside the memories removed, since the top's rows reach
 # the memories' sides (the partition's rows stop at its macro halos)
 $(eval $(call stage,top,final,flow/fill_clearance.tcl,$(BUILD)/top/antenna.odb))
-$(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/part/final.gds flow/gds.sh
+$(BUILD)/top/final.gds: $(BUILD)/top/final.odb $(BUILD)/part/final.gds flow/gds.sh | $(BUILD)/top/route_timing.txt
 	LEVEL=top flow/gds.sh 2>&1 | tee $(BUILD)/top/gds.log
+
+# The last timing of each level's final route: every mode at the slow and fast corners, one a session. The
+# level's GDS waits for all of them to pass, though it does not depend on their report's date.
+ROUTE_TIMING_MODES := func shift mbist
+$(BUILD)/part/route_timing.txt: $(BUILD)/part/eco.odb
+$(BUILD)/top/route_timing.txt: $(BUILD)/top/final.odb $(PART_VIEW_LIBS)
+$(BUILD)/part/route_timing.txt $(BUILD)/top/route_timing.txt: $(BUILD)/%/route_timing.txt: flow/route_timing.tcl \
+    flow/common.tcl flow/%_settings.tcl $(foreach mode,$(ROUTE_TIMING_MODES),constraints/rdet_%_$(mode).sdc)
+	@rm -f $@.tmp
+	for mode in $(ROUTE_TIMING_MODES); do \
+	  LEVEL=$* MODE=$$mode CORNERS="$(REPAIR_CORNERS)" $(OPENROAD_$*) flow/route_timing.tcl 2>&1 \
+	    | tee $(BUILD)/$*/route_timing_$$mode.log; \
+	  grep -h "^route_timing: $* $$mode \(PASS\|FAIL\)" $(BUILD)/$*/route_timing_$$mode.log >> $@.tmp; \
+	done; true
+	@cat $@.tmp
+	@if [ "$$(grep -c ' PASS, ' $@.tmp)" != "$(words $(ROUTE_TIMING_MODES))" ]; then \
+	  echo "route_timing: $* has a mode that misses or did not finish"; exit 1; fi
+	mv $@.tmp $@
+
+# Show the last timing failing on constraints with a wide hold uncertainty
+.PHONY: route-timing-fault
+route-timing-fault: $(BUILD)/part/eco.odb
+	@if LEVEL=part MODE=func CORNERS="$(REPAIR_CORNERS)" TIMING_SDC=tests/faults/route_timing_hold_uncertainty.sdc \
+	    $(OPENROAD_part) flow/route_timing.tcl 2>&1 | tee $(BUILD)/part/route_timing_fault.log; then \
+	  echo "route-timing-fault: the stage passed on a bad input"; exit 1; fi
+	@grep -q "^route_timing: part func FAIL" $(BUILD)/part/route_timing_fault.log
+	@echo "route-timing-fault: the stage failed on the bad input, as it must"
 
 .PHONY: top-cts top-grt top-route top-eco top-antenna top-final top-gds
 top-eco: $(BUILD)/top/eco.odb
