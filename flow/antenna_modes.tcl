@@ -65,34 +65,59 @@ foreach inst [$block getInsts] {
 puts "antenna_modes: [dict size $touched] nets touched by the repair"
 global_route -end_incremental -congestion_report_file $build/antenna_${mode}_congestion.rpt
 
-# Unroute every signal net, keeping the guides
+# Unroute every signal net and route it again along its guides, then alternate the router's antenna
+# rounds and the stricter ones until neither adds a diode
 # The detailed router stops on pin access jogs read back from a routed database (DRT-1010).
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc route_with_antenna_rounds {route_args probe} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route {*}$route_args
+  set pass 0
+  while {$pass < 4} {
+    set round 0
+    while {[check_antennas] && $round < 5} {
+      repair_antennas_aligned
+      detailed_route {*}$route_args
+      incr round
+    }
+    if {[strict_antenna_repair $probe] == 0} {
+      break
+    }
+    detailed_route {*}$route_args
+    incr pass
   }
 }
 
-# Route again, then the antenna rounds as in the stage's first session
 set route_args [list -output_drc $build/antenna_${mode}_drc.rpt -or_seed 42 -verbose 1]
-detailed_route {*}$route_args
-set pass 0
-while {$pass < 4} {
-  set round 0
-  while {[check_antennas] && $round < 5} {
-    repair_antennas_aligned
-    detailed_route {*}$route_args
-    incr round
+route_with_antenna_rounds $route_args $build/strict_probe
+
+# Fill, and legalize and route again where cells overlap
+# In run 17 the shift repair's route and antenna rounds left six overlaps that only the placement check
+# after the fill found, so the check is made before the fill too, to tell the two cases apart.
+set legal_round 0
+while {1} {
+  if {[catch {check_placement -verbose} message]} {
+    puts "antenna_modes: placement check before the fill failed: $message"
   }
-  if {[strict_antenna_repair $build/strict_probe] == 0} {
+  check_antennas -report_file $build/antenna.rpt
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  if {![catch {check_placement -verbose} message]} {
     break
   }
-  detailed_route {*}$route_args
-  incr pass
+  incr legal_round
+  if {$legal_round > 2} {
+    error "antenna_modes: cells still overlap after [expr {$legal_round - 1}] legalizations"
+  }
+  puts "antenna_modes: placement check failed ($message), legalized and routed again"
+  remove_fillers
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  route_with_antenna_rounds $route_args $build/strict_probe
 }
-check_antennas -report_file $build/antenna.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
-check_placement
 global_connect
 
 # Save, then report the mode's timing on the new wires
