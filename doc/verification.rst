@@ -318,4 +318,8 @@ of clock edges, and count no glitches. Shift timing is left to static timing in
 typical corner in ``func`` only, with one SPEF for all four partitions, and reports the
 SRAMs without judging them. The flat timing reads sign-off's parasitics and the top's
 SDC, and in ``shift`` it lists no paths through the partitions' pins, since that search
-ran past an hour.
+ran past an hour. Its port budgets count from the register nearest the mean clock
+arrival among the partitions' registers too, so they can start from another register
+than sign-off's: on run 17's final netlists the flat input delay in ``shift`` at the fast
+corner is 2.0019 ns against sign-off's 1.9721 ns, and hold at an input port reads about
+0.03 ns better than in sign-off.
