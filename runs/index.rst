@@ -352,9 +352,34 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0 (global route)
      - 0 (sign-off, router and stricter deck)
      - 7.59 mm2 die
+   * - 17
+     - fee637d, f459b38
+     - ``rdet_part``
+     - built twice from an empty build folder: run 14's abstract byte for byte; final
+       route timed in every mode; sign-off PASS on each build
+     - +0.432 (sign-off)
+     - 0.00
+     - +0.080 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off)
+     - 54.4% of 1.476 mm2
+   * - 17
+     - fee637d
+     - ``rdet_top``
+     - built again from an empty build folder, run 16's figures up to the antenna
+       session; the antenna stage's ``shift`` session repaired hold (22 buffers) and
+       routed again; final route timed in every mode; own checks pass but the stricter
+       antenna deck did not finish; no sign-off run finished
+     - +0.401 (final route timing)
+     - 0.00
+     - +0.061 (``shift``, final route timing)
+     - 0 (global route)
+     - 0 (router)
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
 :doc:`11_antennas`, :doc:`12_release_1_1`, :doc:`13_release_1_1_rebuild`,
-:doc:`14_rtl_repairs`, :doc:`15_top_layout`, :doc:`16_top_scan_end`.
+:doc:`14_rtl_repairs`, :doc:`15_top_layout`, :doc:`16_top_scan_end`,
+:doc:`17_antenna_hold`.
