@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 
 # Keep the database when the router's check finds nothing
 # The routed repair's stricter rounds route again after that check's last round, and a new route can put a
-# net back over its ratio (run 16 top: two partition inputs on Metal4, 316.87 against 200), so the check is
-# made once more here.
+# net back over its ratio, a partition input on an upper metal layer among them, so the check is made once
+# more here.
 set violations [check_antennas]
 if {$violations == 0} {
   puts "antenna: no violation left by the routed repair"

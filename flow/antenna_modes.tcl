@@ -24,9 +24,9 @@ report_checks -path_delay min -group_path_count 10 -format end
 
 # Leave the database as it is when the mode's hold clears the guard
 # The routed repair's mode sessions repair a miss only, so they can leave a path a picosecond or two above
-# zero, and the antenna stage's new route then pushed one below it (run 16 top: tdi to the TAP's shift
-# register, -0.0018 ns in shift at the fast corner). Here a path within 0.02 ns of zero is repaired too, to
-# the hold margin, which is well above what one more route moves a path.
+# zero, and the antenna stage's new route can push such a path below it, a test input to the TAP's shift
+# register at the fast corner among them. Here a path within 0.02 ns of zero is repaired too, to the hold
+# margin, which is well above what one more route moves a path.
 set hold_guard 0.02
 set hold [sta::worst_slack -min]
 if {$hold >= $hold_guard} {
@@ -95,8 +95,8 @@ set route_args [list -output_drc $build/antenna_${mode}_drc.rpt -or_seed 42 -ver
 route_with_antenna_rounds $route_args $build/strict_probe
 
 # Fill, and legalize and route again where cells overlap
-# In run 17 the shift repair's route and antenna rounds left six overlaps that only the placement check
-# after the fill found, so the check is made before the fill too, to tell the two cases apart.
+# A mode's repair, its route and the antenna rounds can leave cells overlapping that only a placement check
+# after the fill finds, so the check is made before the fill too, to tell the two cases apart.
 set legal_round 0
 while {1} {
   if {[catch {check_placement -verbose} message]} {
