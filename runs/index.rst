@@ -376,10 +376,33 @@ run 04 gives sign-off's figures on the extracted, routed design.
      - 0 (global route)
      - 0 (router)
      - 7.59 mm2 die
+   * - 18
+     - d5a19b1
+     - ``rdet_part``
+     - built from an empty build folder: run 14's abstract byte for byte; final route
+       timed in every mode; sign-off PASS with ``--record``; stricter antenna deck clean
+     - +0.432 (sign-off)
+     - 0.00
+     - +0.080 (fast, sign-off)
+     - 0 (global route)
+     - 0 (sign-off, stricter deck)
+     - 54.4% of 1.476 mm2
+   * - 18
+     - d5a19b1
+     - ``rdet_top``
+     - built from an empty build folder, run 17's figures at every stage; final route
+       timed in every mode; sign-off PASS with ``--record``; own checks pass, the
+       stricter antenna deck included
+     - +0.401 (sign-off)
+     - 0.00
+     - +0.060 (fast, ``shift``, sign-off)
+     - 0 (global route)
+     - 0 (sign-off, stricter deck)
+     - 7.59 mm2 die
 
 Records: :doc:`01_first_synthesis`, :doc:`02_placement`, :doc:`03_mutants`,
 :doc:`04_first_full_pass`, :doc:`05_rtl_freeze`, :doc:`06_closure`, :doc:`07_clean_build`,
 :doc:`08_repeatable_build`, :doc:`09_release`, :doc:`10_release_build`,
 :doc:`11_antennas`, :doc:`12_release_1_1`, :doc:`13_release_1_1_rebuild`,
 :doc:`14_rtl_repairs`, :doc:`15_top_layout`, :doc:`16_top_scan_end`,
-:doc:`17_antenna_hold`.
+:doc:`17_antenna_hold`, :doc:`18_top_signoff`.

@@ -27,17 +27,17 @@ rdet_top,bench_partial_start_ns,23084
 rdet_top,bench_reg_access_cycles,8
 rdet_top,bench_workload_end_ns,1.31621e+06
 rdet_top,bench_workload_start_ns,23084
-rdet_top,cell_area_um2,611222
+rdet_top,cell_area_um2,611859
 rdet_top,core_area_um2,7.49759e+06
 rdet_top,die_area_um2,7.59152e+06
 rdet_top,die_aspect,1.50076
-rdet_top,excepted_endpoints,11868
+rdet_top,excepted_endpoints,11876
 rdet_top,exceptions,40
-rdet_top,hold_slack_ns,-0.001833
+rdet_top,hold_slack_ns,0.059652
 rdet_top,max_delays_ns,39.392
 rdet_top,period_ns,8.696
-rdet_top,power_mw,76.238
-rdet_top,setup_slack_ns,0.376351
+rdet_top,power_mw,76.2408
+rdet_top,setup_slack_ns,0.401013
 rdet_top,synth_cells,18020
-rdet_top,timed_endpoints,48866
-rdet_top,wire_length_um,2.42915e+06
+rdet_top,timed_endpoints,48870
+rdet_top,wire_length_um,2.42966e+06
