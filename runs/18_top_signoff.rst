@@ -1,5 +1,5 @@
 Run 18: both levels built from an empty folder with the current flow, and signed off
-===================================================================================
+====================================================================================
 
 Run 17's top reached its GDS once, but no sign-off run of it finished, and its build folder
 was lost with the machine. This run builds both levels again from committed files, with
